@@ -1,0 +1,562 @@
+Shandur-VID specification
+=========================
+
+Shandur-VID is the view-interpolation and basis-decomposition block of a fast
+kV-switching dual-energy CT acquisition processor. It takes one detector stream
+of 32 rows by 256 channels a view, in which the tube voltage alternates from view
+to view. For every sample of view v it estimates the missing energy from views
+v-1 and v+1 along a tracked edge direction, falls back toward a plain view
+average where those two views disagree, and converts the energy pair into water
+and iodine line integrals with a per-channel second-order polynomial. The block
+is one flat level, ``shandur_vid``, in IHP SG13G2 at 116 MHz, with fifteen SRAM
+macros.
+
+The ports, registers and the outcome of every access are given in the interface
+notes (doc/interface.rst). This document gives the function bit for bit, the
+pipeline, the memories, the clocks and resets, and the floorplan.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``N_DIRECTIONS``
+     - 9 (odd, 7 to 11)
+     - candidate edge directions
+   * - ``HALF``
+     - ``(N_DIRECTIONS - 1) / 2``, 4
+     - row reach of the direction window
+   * - ``D``
+     - 9
+     - register stages from the input register to the output register
+   * - rows, channels
+     - 32, 256
+     - one view is 8,192 samples
+   * - core clock ``clk``
+     - 116 MHz, 8.620 ns
+     - set by the 113 Ms/s detector rate plus view gaps
+   * - APB clock ``pclk``
+     - 50 MHz, asynchronous to ``clk``
+     -
+
+``N_DIRECTIONS`` is set in ``vid_pkg`` and is not a port parameter.
+
+Function
+--------
+
+Number formats
+~~~~~~~~~~~~~~
+
+Detector samples are unsigned 16-bit log projections with 12 fraction bits
+(U4.12). Costs, candidates, the blend result and both energies keep that format.
+Water and iodine are signed 16-bit two's complement with 8 fraction bits (S7.8).
+Coefficients are signed 14-bit two's complement. Every division below is a right
+shift that rounds toward minus infinity, and every ``>>`` on a signed value is
+arithmetic.
+
+Sample order and views
+~~~~~~~~~~~~~~~~~~~~~~
+
+Samples arrive channel by channel with rows fastest, so sample ``s`` of a view is
+channel ``s / 32``, row ``s % 32``. ``det_view_start`` marks channel 0 row 0 of a
+view and ``det_row_start`` marks row 0 of every channel. ``det_energy`` is
+sampled with ``det_view_start`` (0 for the low tube voltage, 1 for the high) and
+is ignored on other samples.
+
+The views of a scan are numbered from 0. While view ``V`` arrives (the live
+view), the block produces the results of view ``V - 1`` from views ``V - 2``,
+``V - 1`` and ``V``. The first and last views of a scan therefore serve only as
+neighbours, and no result is produced while ``V`` is 0 or 1.
+
+Directions and costs
+~~~~~~~~~~~~~~~~~~~~
+
+For the result of channel ``c``, row ``r`` of view ``v``, let ``a(i)`` be row
+``i`` of channel ``c`` in view ``v - 1``, ``b(i)`` row ``i`` in view ``v + 1``,
+and ``m(i)`` row ``i`` in view ``v``. A row index outside 0 to 31 is replaced by
+the nearest of 0 and 31. Direction index ``q`` runs from 0 to
+``N_DIRECTIONS - 1``, its offset is ``d = q - HALF``, and ``q = HALF`` is
+straight across.
+
+.. code-block:: text
+
+   cost[q] = |a(r + d) - b(r - d)|                      16 bits
+   cand[q] = (a(r + d) + b(r - d) + 1) >> 1             16 bits
+
+Direction tracker
+~~~~~~~~~~~~~~~~~
+
+Every channel starts at straight across: the decision before row 0 is
+``p = HALF``. For row ``r`` the tracker considers ``p`` (the decision of row
+``r - 1``) and its two neighbours ``p - 1`` and ``p + 1``, leaving out a
+neighbour that lies outside 0 to ``N_DIRECTIONS - 1``. The score of ``p`` is
+``cost[p]``, and the score of a neighbour ``q`` is ``cost[q] + penalty``, where
+``penalty`` is TRACK[7:0] and the sum has 17 bits. The decision ``dir[r]`` is the
+candidate with the lowest score, and a tie goes to the lowest index. The
+interpolated value is ``cand[dir[r]]``.
+
+Motion blend
+~~~~~~~~~~~~
+
+.. code-block:: text
+
+   motion  = |a(r) - b(r)|                                     16 bits
+   average = (a(r) + b(r) + 1) >> 1                            16 bits
+   excess  = motion > threshold ? motion - threshold : 0       16 bits
+   factor  = min(16, (excess * slope) >> 12)                   0 to 16
+   blend   = (cand[dir[r]] * (16 - factor) + average * factor + 8) >> 4
+
+``threshold`` is MOTION[15:0] and ``slope`` is MOTION[23:16]. ``blend`` always
+fits in 16 bits.
+
+Energy pair
+~~~~~~~~~~~
+
+The measured sample is ``m(r)``. If view ``v`` was taken at the low voltage
+(its ``det_energy`` was 0), then ``L = m(r)`` and ``H = blend``. Otherwise
+``H = m(r)`` and ``L = blend``.
+
+Decomposition
+~~~~~~~~~~~~~
+
+The three energy products are shared by both outputs and keep their upper 16
+bits (U8.8):
+
+.. code-block:: text
+
+   PLL = (L * L) >> 16
+   PLH = (L * H) >> 16
+   PHH = (H * H) >> 16
+
+Each output uses six coefficients of channel ``c``: ``k = 0`` to 5 for water and
+``k = 6`` to 11 for iodine, in the order ``c0`` to ``c5`` below. The sum is
+exact in 36 signed bits, then rounded and saturated:
+
+.. code-block:: text
+
+   sum    = (c0 << 14) + c1 * L + c2 * H + 4 * (c3 * PLL + c4 * PLH + c5 * PHH)
+   result = clamp((sum + 8192) >> 14, -32768, 32767)
+
+In real units ``c0`` has 8 fraction bits, ``c1`` and ``c2`` have 10, and ``c3``
+to ``c5`` have 12.
+
+Result word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``res_data``
+     - Field
+   * - 63:48
+     - iodine
+   * - 47:32
+     - water
+   * - 31:16
+     - ``H``
+   * - 15:0
+     - ``L``
+
+``res_row_start`` is set on the result of row 0 of every channel and
+``res_view_start`` on the result of channel 0 row 0 of a view. Results leave in
+the order of their rows, channels and views.
+
+Timing at the ports
+-------------------
+
+All of this section counts rising edges of ``clk``. A sample is captured at the
+edge that samples ``det_valid`` high and finds it accepted (see Scan control
+below). The input register holds the newest row of the live window, so the
+window changes at that same edge.
+
+Window and centre event
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The live window is a row of ``2 * HALF + 1`` slots, slot 0 being the input
+register. The v-1 window and the centre line (view ``v``, ``HALF + 1`` slots)
+move with it slot for slot. Each slot holds a row, a padding entry or nothing.
+At every edge exactly one of the following happens:
+
+1. A sample is captured. Every slot shifts by one and the sample enters slot 0.
+2. No sample is captured, and the rows of the last complete channel (one whose
+   row 31 has been captured) have not all reached slot ``HALF``. The slots that
+   hold rows of the incomplete newer channel, if any, keep their contents. Every
+   older slot shifts by one, and a padding entry enters the first of them.
+3. Otherwise nothing moves.
+
+When a row of channel ``c`` enters slot ``HALF``, that edge is its centre event,
+and its result is computed from the window at that moment. The window always
+holds every row that the clamped formulas need, because the rows of one channel
+stay contiguous and padding only enters between channels. The result leaves at
+the output register exactly ``D = 9`` edges after the centre event, so
+``res_valid`` is high after edge ``e + 9`` for a centre event at edge ``e``.
+Edges without a centre event carry no result, and while ``res_valid`` is low,
+``res_data``, ``res_view_start`` and ``res_row_start`` hold their last values.
+
+Latency
+~~~~~~~
+
+The last sample that the result of row ``r`` depends on is live row
+``min(r + HALF, 31)``. For ``r <= 31 - HALF`` its capture is the centre event,
+so the latency is ``D``. Row 31 reaches slot ``HALF`` exactly ``HALF`` edges
+after its capture, whether samples or gaps follow, and the last ``HALF`` rows of
+a channel depend on it. The worst latency is therefore ``D + HALF``, which is 13
+edges at ``N_DIRECTIONS = 9`` and 14 at 11, within the bound of 14. No stage may
+be added without removing another.
+
+Throughput
+~~~~~~~~~~
+
+A sample can be captured at every edge, across channel and view boundaries,
+with no gap. The view ring and its prefetch buffers are sized so that this rate
+holds without limit (see Memories).
+
+Scan control
+------------
+
+A scan starts when CONTROL.enable rises, and a core reset counts as the same
+restart. At a restart the view count returns to zero, windows, prefetch buffers
+and the centre line are emptied, both coefficient sets are marked empty, and
+samples are dropped until the next ``det_view_start``. Results already in stages
+S1 to S9 leave normally. STATUS.idle reads 1 when no result is in flight: no
+stage S1 to S9 holds a result and no row in the window can reach slot ``HALF``
+without further input.
+
+Ingress acceptance
+~~~~~~~~~~~~~~~~~~
+
+Ingress keeps the expected position ``s`` (0 to 8,192) within the live view and
+checks each valid sample while enable is 1. Samples with enable 0 are dropped
+and not checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Sample
+     - Outcome
+   * - waiting for a view
+     - no ``det_view_start``
+     - dropped, no error
+   * - waiting for a view
+     - ``det_view_start`` with ``det_row_start``
+     - captured as view 0, channel 0 row 0
+   * - in a view, ``s < 8192``
+     - tags match ``s`` (``det_row_start`` exactly when ``s % 32 == 0``, no
+       ``det_view_start``)
+     - captured
+   * - in a view, ``s < 8192``
+     - ``det_view_start``
+     - view-length error (short view), restart
+   * - in a view, ``s < 8192``
+     - ``det_row_start`` does not match ``s``
+     - tag-order error, restart
+   * - view complete, ``s == 8192``
+     - no ``det_view_start``
+     - view-length error (long view), restart
+   * - view complete, ``s == 8192``
+     - ``det_view_start`` with ``det_row_start``, other energy
+     - captured as the next view
+   * - view complete, ``s == 8192``
+     - ``det_view_start``, same energy as the view before
+     - energy-order error, restart
+   * - any
+     - ``det_view_start`` without ``det_row_start``
+     - tag-order error, restart
+
+An error sets its sticky STATUS bit. The restart is the one of a rising enable,
+except that the sample that caused it is captured as view 0 when it carries
+``det_view_start`` and ``det_row_start``. It is dropped otherwise. Rows of the
+previous scan that have not reached slot ``HALF`` give no result. A malformed
+view therefore costs the results of its own view, of the views whose results
+were due during it, and of the first two views of the new scan.
+
+Clearing CONTROL.enable drops samples from the edge at which the core applies
+the write, and empties the window as a restart does. Which sample is the last
+one captured depends on the clock crossing and is not defined. Results already
+in S1 to S9 leave normally.
+
+Configuration in mid-scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+TRACK and MOTION are read by the pipeline directly. A write while enable is 1
+changes the results whose stages S1 to S3 read the register after the core has
+applied the write. Results within three samples of that point may use either
+value, and which one is not defined. Software should change them between scans.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register holds
+   * - S0
+     - input register, newest row of the live and v-1 windows and of the centre
+       line
+   * - S1
+     - ``cost[q]``, ``cand[q]`` for every direction, ``motion``, ``average``,
+       centre sample
+   * - S2
+     - the winner ``w[p]`` for every possible previous decision ``p``
+   * - S3
+     - the decision ``dir[r]`` (the loop)
+   * - S4
+     - ``cand[dir[r]]``, ``factor``, ``average``, centre sample
+   * - S5
+     - ``blend``, ``L``, ``H``
+   * - S6
+     - ``PLL``, ``PLH``, ``PHH`` in carry-save form
+   * - S7
+     - ``PLL``, ``PLH``, ``PHH``
+   * - S8
+     - water and iodine sums in carry-save form
+   * - S9
+     - output register ``res_*``
+
+Gaps in the input move only bubbles through S1 to S9.
+
+The decision loop
+~~~~~~~~~~~~~~~~~
+
+The loop closes in one cycle because S2 computes the winner for every possible
+previous decision in parallel. The loop register then only takes
+``dir[r] = w[dir[r - 1]]`` through an ``N_DIRECTIONS``:1 select, or
+``w[HALF]`` for row 0. The register holds over bubbles.
+
+``w[p]`` is built from three pairwise comparisons so that the ECO changes only
+constants and one operand:
+
+- a neighbour score ``ns[q] = cost[q] + offset`` is formed once per direction,
+  with ``offset`` broadcast from TRACK (the penalty in this revision);
+- each ``w[p]`` compares ``ns[p - 1]`` with ``cost[p]``, ``ns[p + 1]`` with
+  ``cost[p]``, and ``ns[p - 1]`` with ``ns[p + 1]``, each giving separate less
+  and equal outputs;
+- a final step picks the winner from those six outputs, with the tie rule of
+  each comparison as a constant (lowest index in this revision).
+
+Memories
+--------
+
+View ring
+~~~~~~~~~
+
+Twelve 512x64 macros (``RM_IHPSG13_1P_512x64_c2_bm_bist``) hold the three most
+recent views. They form three banks of four, and view ``n`` of a scan is written
+into bank ``n mod 3``. Within a bank, the macro is ``channel[7:6]``, the address
+is ``{channel[5:0], row[4:2]}`` and the lane is ``row[1:0]``. Lanes are
+bit-interleaved: sample bit ``i`` of lane ``k`` is word bit ``4 * i + k``.
+
+- Write: each captured sample is written to its macro at once, with ``A_BM``
+  enabling its lane alone.
+- Read: two streams read the views ``V - 2`` (the v-1 stream) and ``V - 1``
+  (the centre stream) one word per four samples, each with its own bank pointer
+  that advances after channel 255. A word's four lanes are selected one per edge
+  from ``A_DOUT``, which holds between reads, into a register at the macro pins.
+- A macro serves at most one access per edge. A write and a read, or the two
+  streams, may share a bank, but never a macro. Every macro therefore has its
+  own address register, loaded from the write address or from the address of
+  the stream that reads it. At the end of each live view the centre stream reads
+  channel 0 of the live view (macro 0) while the write is at channel 255 (macro
+  3), and at each view change the v-1 stream starts channel 0 of the bank that
+  the centre stream is finishing.
+- A stream requests a word only after every sample of it has been written.
+- Each column carries two 16-bit read buses, one for each stream, registered at
+  the column exit and again in the datapath band.
+
+The round trip from a request to the buffer is 5 edges: address register at the
+macro pins, macro read, lane register, column exit, band register. One more word
+covers the four samples of the word in use, so each prefetch buffer holds 12
+samples, and requests are issued on credits that count the samples in flight.
+The buffers run up to 12 samples ahead of the live stream, across view changes,
+so no SRAM read latency lies on the result path and one sample per edge holds
+with no gap between views.
+
+Registers that drive macro pins take no reset. The logic in front of them is
+reset, so the macro goes idle at the next edge after a reset asserts. For a
+coefficient write, address, mask and data and their sources take no reset and
+hold until the write has finished, and only the strobe is reset, so a write in
+progress when ``rst_n`` falls happens once as issued or not at all. ``A_MEN`` is
+forced low while ``scan_en`` is high, ``A_DLY`` is tied high and the ``A_BIST_*``
+inputs are tied inactive.
+
+Coefficient store
+~~~~~~~~~~~~~~~~~
+
+Three 256x64 macros (``RM_IHPSG13_1P_256x64_c2_bm_bist``) hold twelve 14-bit
+coefficients per channel. Macro ``j`` holds coefficients ``4j`` to ``4j + 3`` of
+channel ``c`` at address ``c``, coefficient ``4j + l`` in bits
+``16l + 13 : 16l`` and zeros in bits ``16l + 15 : 16l + 14``. Software loads them
+over APB while enable is 0, and the macros keep them through both resets.
+
+The decomposition holds two coefficient register sets. Set ``c mod 2`` serves
+channel ``c``, and the set number travels with each sample. The set of channel
+``c`` is read from the three macros when live channel ``c`` captures its row 0,
+which is at least ``HALF + 8`` edges before its first result reaches S8 and at
+least 32 edges after the last result of channel ``c - 2`` has left S8. A
+datapath read has priority over an APB access to the same macros, which waits.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Registers
+     - Uncertainty (hold, setup)
+   * - ``clk``
+     - 8.620 ns (``func``), 40 ns (``shift``)
+     - core, about 3,300, and the fifteen macros
+     - 0.05, 0.26 ns
+   * - ``pclk``
+     - 20 ns (``func``), 40 ns (``shift``)
+     - APB bridge, about 150
+     - 0.5, 0.5 ns
+
+Both clocks are created on their ports and have no generated clocks. Clock gates
+(``vid_clock_gate``, one ``sg13g2_slgcp_1``) stop each ring port's output
+register, the window slots, the coefficient set loads and the decomposition
+stages when they have nothing to take. The test enable of every gate is
+``scan_en``. A macro's ``A_CLK`` is never gated and hangs on the ungated parent
+of its port's gate.
+
+Resets
+~~~~~~
+
+Both resets are active low, assert asynchronously and are released through a
+two-flop ``vid_reset_sync`` in their own domain. ``test_mode`` bypasses both
+synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Alone it does
+     - Minimum length
+   * - ``rst_n``
+     - clears every core register but those at macro pins and the held APB
+       fields, so enable is 0, the configuration takes its reset values, STATUS
+       is clear and the pipeline empty. Coefficients stay. Samples are dropped
+       and ``res_valid`` is 0 until the synchronizer releases. APB accesses end
+       with ``apb_pslverr`` and no effect while the core is in reset, and one in
+       progress when it falls ends with ``apb_pslverr`` and has taken effect once
+       or not at all. ``pclk`` logic is untouched.
+     - 80 ns (four ``pclk`` periods), so that the core reset state is seen by
+       the two-flop synchronizer in ``pclk``
+   * - ``presetn``
+     - clears the APB bridge. ``apb_pready`` and ``apb_pslverr`` stay 0 and no
+       access is accepted while it is low. An access in progress takes effect
+       once as issued or not at all, and its response is lost. Processing
+       continues undisturbed.
+     - 80 ns (four ``pclk`` periods), for its synchronizer and the bridge state
+
+A reset that is shorter than its minimum length still clears its own domain, but
+the other domain may not see it.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+An APB access reaches the core by a four-phase request and acknowledge through
+``vid_sync``. Address, write data and direction load in ``pclk`` only when a
+request starts, take no reset, and hold while the request is high. The core
+performs the access once when it sees the request rise, holds the read data and
+error flag until the request falls, and then drops the acknowledge. The bridge
+starts a new request only after it has seen the acknowledge low. The core reset
+state crosses into ``pclk`` through a third ``vid_sync``. After a core reset the
+core ignores a request that is still high until it has fallen once. The
+configuration and status registers live in ``clk``, so no static crossing
+exists.
+
+Scan
+----
+
+Full scan replaces every flop with a scan flop. Nine chains are stitched by placement: chains 0 to 7 on ``clk``
+and chain 8 on ``pclk``, so no chain mixes domains and no lockup latch is
+needed. No chain ends on a synchronizer's first stage. Scan shift runs at 25 MHz
+with ``scan_en`` and ``test_mode`` high.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2:1, long along west-east. The twelve view
+macros stand in three columns of 784.48 um, one column per bank, with a strip of
+about 40 um at the west and gaps of about 30 um between columns. Only Metal5
+crosses a macro, west to east, so north-south wiring uses the strip and the
+gaps. From north to south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Content
+     - Orientation
+   * - north channel, about 40 um
+     - APB pins, bridge and registers, ports of row N1
+     -
+   * - N1
+     - view macros, group 0 (``channel[7:6] = 0``) of banks 0 to 2
+     - MX, pins north
+   * - N2
+     - view macros, group 1, back to back with N1
+     - R0, pins south
+   * - datapath band, about 285 um
+     - ingress (west), windows, cost array, tracker, motion, decomposition,
+       output register (east); ports of N2 and of the coefficient row
+     -
+   * - coefficient row
+     - coefficient macros 0 to 2
+     - MX, pins north
+   * - S2
+     - view macros, group 2, back to back with the coefficient row
+     - R0, pins south
+   * - south channel, about 40 um
+     - ports of S2 and S1
+     -
+   * - S1
+     - view macros, group 3, on the south core edge
+     - MX, pins north
+
+The height is 40 + 2 x 191.34 + 285 + 118.78 + 191.34 + 40 + 191.34 um plus the
+core margins, about 1,290 um, and the width 40 + 3 x 784.48 + 2 x 30 um plus the
+margins, about 2,490 um. The standard cells after scan insertion are planned to
+fill 52% of the core less the macro footprints and their keep-outs, and the band
+at most 65% at placement, since the tree and repair add 15 to 20%. The trial
+placement and its global route decide the split between band and channels.
+
+Pins: detector inputs, ``clk`` and ``rst_n`` on the west edge in the band, the
+test ports on the west edge south of them, results on the east edge in the band,
+``pclk``, ``presetn`` and APB on the north edge.
+
+Power
+-----
+
+The grid has Metal1 rails, Metal5 straps west to east and TopMetal1 straps north
+to south, with the supply pins on TopMetal1. TopMetal2 is left to the chip. Over
+each SRAM a macro grid of Metal5 straps crosses its Metal4 ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins, and ``VDDARRAY!`` joins ``VDD``. The static
+drop is at most 2% on each rail at the sustained workload's power, fed at the
+TopMetal1 pins. That is the block's share, since the chip's drop adds to it.
+
+ECO revision
+------------
+
+The ECO revision adds a margin in TRACK[15:8] and changes the tie rule.
+
+- A neighbour ``q`` of ``p`` can win only if ``cost[q] + margin < cost[p]``.
+- Ties go to the direction nearer straight across (smaller ``|q - HALF|``), and
+  at equal distance to the lower index.
+
+The penalised minimum still decides: the winner is the candidate with the lowest
+score under the new tie rule, and it stands only if it is ``p`` or passes the
+margin test. Otherwise ``p`` stays. In ``w[p]`` this makes the offset
+``max(penalty, margin)``, formed once beside TRACK, qualifies each equal output
+against ``p`` by ``margin < penalty``, and changes the tie constants. The loop
+and the floorplan do not change. The RTL change is the patch in eco/, and the
+revision is made from the routed base database by a script.
