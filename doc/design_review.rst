@@ -1,0 +1,119 @@
+Shandur-VID design review
+=========================
+
+The plan was reviewed against the requirements before any RTL was written, by
+working concrete cases through it for ordinary operation, for limits, errors and
+mode changes, and for the budgets. A second reading of the plan added the cases
+S1 to S4. Every finding below is serious, and the figures use
+``N_DIRECTIONS = 9`` (``HALF = 4``, ``D = 9``). The table gives the failing case
+in short, the fix now in the specification, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - Row 31 of a channel, then row 0 of the next and a gap of two edges. With
+       padding only while the newest row is row 31, row 31 leaves 15 edges after
+       its capture. Padding after row 0 corrupts rows 0 to 4 of the new channel.
+     - Each window slot has its own shift enable. In a gap the older channel's
+       slots shift and a padding entry enters at the channel boundary, so row 31
+       leaves ``HALF + 9`` edges after capture whatever follows.
+     - bench run ``gaps``; model check of the latency at 7, 9 and 11 directions
+   * - R2
+     - At each view change the centre stream finishes channel 255 of a bank
+       while the v-1 stream starts channel 0 of the same bank. One read bus per
+       column cannot carry both.
+     - Two read buses per column, a bank pointer per stream.
+     - bench run ``workload`` (views back to back), ``gaps`` (0 to ``HALF + 2``
+       edges at view changes)
+   * - R3
+     - A six-sample prefetch buffer with a 5-edge round trip gives at most two
+       thirds of a sample per edge.
+     - Buffer of 12 samples from the round trip plus one word, requests on
+       credits that count samples in flight.
+     - bench run ``workload``, figure ``samples_per_cycle``
+   * - R4
+     - A new scan started by enable treats its view 0 as the neighbour of the
+       previous scan's last view and mixes the two scans.
+     - A rising enable restarts like a reset. STATUS.idle shows when the last
+       result has left.
+     - bench run ``rescan`` (two scans, coefficient reload between)
+   * - R5
+     - ``rst_n`` falls 0.5 ns after the edge of a coefficient write. An
+       asynchronous reset on the address register changes the address inside
+       the macro's hold window.
+     - No reset on registers at macro pins; the logic in front is reset.
+     - bench run ``reset_core`` (``rst_n`` in each edge of a coefficient write,
+       then every coefficient read back)
+   * - R6
+     - ``presetn`` falls while the core holds a request. Cleared address and
+       data reach the core, which writes 0 to CONTROL.
+     - Held fields load at request start and take no reset. The core completes
+       any request it has seen.
+     - bench run ``reset_apb`` (``presetn`` in each cycle of a write and a read)
+   * - R7
+     - Penalty 16, margin 0, ``p = 6``, costs 84, 100, 200 for directions 5, 6,
+       7. Score plus margin below score keeps 6, where the requirement picks 5.
+     - The rule is restated on costs: offset ``max(penalty, margin)``, equal
+       outputs against ``p`` qualified by ``margin < penalty``.
+     - model option for the ECO rule; ECO bench (margin 0, below and above the
+       penalty, 255 and 255, ties at each distance)
+   * - R8
+     - ``p = 2``, penalty 4, costs 5, 20, 5 for directions 1, 2, 3. The ECO must
+       pick 3, but the neighbour tie was decided before the step kept for the
+       ECO. Sixteen 17-bit margin adders would also exceed 2% of the cells.
+     - Per-direction neighbour score with a broadcast offset, pairwise less and
+       equal outputs, tie constants in the final step.
+     - synthesis of the patched RTL and a count of changed cells
+   * - R9
+     - With full clock leaves at fanout 8, the ECO's eight flops need a new
+       buffer on the frozen tree.
+     - Leaves of at most 7 sinks. Configuration registers on load enables.
+     - count of free sink places within 100 um of the tracker after the tree
+   * - R10
+     - A macro clock pin on its port's gated leaf stops the clock of a write
+       bank's macro, and every write is lost.
+     - ``A_CLK`` on the ungated parent, within 0.3 ns of the port registers.
+     - skew of ``A_CLK`` against the port registers after the tree; read-path
+       slack at the slow corner
+   * - R11
+     - 27,900 of 30,000 cells in a 250 um band, about 0.49 of 0.59 mm2 clear of
+       halos. With the tree and repair the band passes 90%.
+     - Band about 285 um, channels about 40 um, band at most 65% at placement,
+       die grows in height if needed.
+     - trial placement: band density and channel overflow at global route
+   * - S1
+     - View 10 arrives one sample short. Both streams still owe channel 255 row
+       31 when view 11 starts, so every later result of the scan pairs rows one
+       place apart.
+     - A malformed view restarts the scan, as the acceptance table of the
+       specification says, and the results that are lost are defined.
+     - bench run ``malformed``; model self-check
+   * - S2
+     - ``rst_n`` falls close to the edge of a coefficient write. The strobe is
+       still set while an address select, mask or data source has already
+       cleared, so the macro writes a wrong word.
+     - Address, mask and data of a coefficient write and their sources take no
+       reset and hold until the write has finished. Only the strobe is reset.
+     - bench run ``reset_core``
+   * - S3
+     - At channel 255 row 24 of a view the centre stream already requests
+       channel 0 of the bank being written. The rule that the write uses a bank
+       no stream needs is false for several edges per view.
+     - A write and a read may share a bank but never a macro. Each macro has its
+       own address register, loaded from the write or the reading stream.
+     - bench run ``workload``; assertion in the ring port that no macro sees two
+       accesses in one edge
+   * - S4
+     - A coefficient write reaches the macro and then ``rst_n`` falls before the
+       acknowledge is seen. The error response says "no effect", but the macro
+       holds the new value.
+     - A coefficient write in progress when ``rst_n`` falls ends with
+       ``apb_pslverr`` and has taken effect once or not at all. "No effect"
+       stays for accesses that start during the reset.
+     - bench run ``reset_core``
