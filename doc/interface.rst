@@ -290,10 +290,15 @@ An access ends with ``apb_pslverr`` and has no effect in these cases:
    * - COEF access while CONTROL.enable is 1
      - error, no effect, the macros are not touched
    * - any access while the core is in reset
-     - error, no effect
+     - error, no effect. The core counts as in reset until its released reset
+       state has crossed into ``pclk``: an access whose setup phase starts in
+       the first two ``pclk`` cycles after ``rst_n`` rises ends with an error,
+       and one that starts five or more cycles after it is served
    * - access in progress when ``rst_n`` falls
      - error; the access has taken effect once or not at all, so software must
-       repeat a coefficient write
+       repeat a coefficient write. An access that the core had already
+       acknowledged before the reset state reached ``pclk`` (up to about three
+       ``pclk`` cycles before it ends) ends with OKAY and has taken effect once
    * - access in progress when ``presetn`` falls
      - no response; the access takes effect once as issued or not at all
 
