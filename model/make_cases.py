@@ -344,6 +344,22 @@ def traffic(half):
                 RESET_TRACK, RESET_MOTION, 0)
 
 
+def retune_views(half):
+    rng = random.Random(1008)
+    energies = alternate(3)
+    views = phantom(varied(THORAX, rng), energies, rng, first_angle=2.2)
+    gap = random_gaps(rng, 0.06, 3)
+    return stream(views, energies, gap, zero_line, rng, energy_noise=True)
+
+
+def retune_a(half):
+    return Case("retune_a", retune_views(half), RESET_TRACK, RESET_MOTION, 0)
+
+
+def retune_b(half):
+    return Case("retune_b", retune_views(half), 0x00000060, 0x00800040, 0)
+
+
 def fresh(half):
     rng = random.Random(1007)
     energies = alternate(3, first=1)
@@ -412,7 +428,7 @@ def malformed(half):
     return Case("malformed", lines, RESET_TRACK, RESET_MOTION, 0)
 
 
-BUILDERS = [workload, gaps, tracker, scan_a, scan_b, malformed, traffic, fresh]
+BUILDERS = [workload, gaps, tracker, scan_a, scan_b, malformed, traffic, fresh, retune_a, retune_b]
 
 DESCRIPTIONS = {
     "workload": "Four views back to back with moving oblique edges and a pulsing region.",
@@ -423,6 +439,8 @@ DESCRIPTIONS = {
     "malformed": "Short, long, mis-tagged and same-energy views, then a scan that completes.",
     "traffic": "Three views with about 20 % idle edges and random values on idle lines.",
     "fresh": "Three views of random data with random gaps, preceded by samples without a view start.",
+    "retune_a": "Three views with a few gaps, at the reset values of TRACK and MOTION.",
+    "retune_b": "The stimulus of retune_a at other TRACK and MOTION values, for a change in mid-scan.",
 }
 
 
