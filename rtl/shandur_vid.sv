@@ -97,6 +97,7 @@ module shandur_vid (
   logic         window_clear;
   logic         stream_pop;
   logic         stream_restart;
+  logic         restart_now;
   logic         write_valid;
   logic [1:0]   write_bank;
   logic [10:0]  write_word;
@@ -122,6 +123,7 @@ module shandur_vid (
     .window_clear         (window_clear),
     .stream_pop           (stream_pop),
     .stream_restart       (stream_restart),
+    .restart_now          (restart_now),
     .write_valid          (write_valid),
     .write_bank           (write_bank),
     .write_word           (write_word),
@@ -152,6 +154,7 @@ module shandur_vid (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .restart      (stream_restart),
+    .restart_now  (restart_now),
     .captured     (write_valid),
     .pop          (stream_pop),
     .request      (prev_request),
@@ -167,6 +170,7 @@ module shandur_vid (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .restart      (stream_restart),
+    .restart_now  (restart_now),
     .captured     (write_valid),
     .pop          (stream_pop),
     .request      (centre_request),

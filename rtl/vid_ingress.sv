@@ -26,6 +26,7 @@ module vid_ingress (
   // PREFETCH STREAMS
   output logic        stream_pop,
   output logic        stream_restart,
+  output logic        restart_now,       // the restart decided at this edge
 
   // VIEW RING WRITE
   output logic        write_valid,
@@ -82,6 +83,7 @@ module vid_ingress (
   assign energy_order_fault = checked & det_view_start & det_row_start & energy_repeat;
   assign restart = scan_start | view_length_fault | tag_order_fault | energy_order_fault;
   assign window_clear = ~enable | restart;
+  assign restart_now = restart;
 
   // SAMPLE FIELDS
   logic next_view;

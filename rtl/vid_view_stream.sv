@@ -5,6 +5,7 @@ module vid_view_stream #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  restart,      // one edge after the ingress restart
+  input  logic                  restart_now,  // the ingress restart itself
   input  logic                  captured,     // the write stage holds a new sample
   input  logic                  pop,
 
@@ -33,16 +34,32 @@ module vid_view_stream #(
   // REQUEST STATE
   logic [15:0] ready;                   // written samples ahead of the read pointer, less the guard
   logic [3:0]  credits;                 // samples requested and not yet popped
-  logic [6:0]  issued;                  // request history, bit k set k + 1 edges after a request
+  logic [7:0]  issued;                  // request history, bit k set k + 1 edges after a request
+  logic        request_next;
   logic [10:0] word_pointer;
   logic [1:0]  bank_pointer;
 
-  // No request leaves in the restart cycle. The write stage can then hold the
-  // first sample of the new scan for bank 0, group 0, which an old request
-  // could also address.
-  assign request = ~restart & ~ready[15] & (credits <= 4'(REQUEST_LIMIT)) & ~|issued[2:0];
-  assign request_bank = bank_pointer;
-  assign request_word = word_pointer;
+  // No request leaves in the restart cycle, nor one decided in the edge before
+  // it. The write stage can then hold the first sample of the new scan for
+  // bank 0, group 0, which an old request could also address.
+  assign request_next = ~restart & ~ready[15] & (credits <= 4'(REQUEST_LIMIT)) & ~|issued[2:0];
+
+  // REQUEST REGISTER
+  // The request crosses up to 2 mm to the columns, so it leaves from a register
+  // and the port decode has the whole next cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+      request_bank <= 2'd0;
+      request_word <= 11'd0;
+    end else begin
+      request <= request_next & ~restart_now;
+      if (request_next) begin
+        request_bank <= bank_pointer;
+        request_word <= word_pointer;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -58,10 +75,10 @@ module vid_view_stream #(
       word_pointer <= '0;
       bank_pointer <= FIRST_BANK;
     end else begin
-      ready <= ready + {15'd0, captured} - (request ? 16'd4 : 16'd0);
-      credits <= credits + (request ? 4'd4 : 4'd0) - {3'd0, pop};
-      issued <= {issued[5:0], request};
-      if (request) begin
+      ready <= ready + {15'd0, captured} - (request_next ? 16'd4 : 16'd0);
+      credits <= credits + (request_next ? 4'd4 : 4'd0) - {3'd0, pop};
+      issued <= {issued[6:0], request_next};
+      if (request_next) begin
         word_pointer <= word_pointer + 11'd1;
         if (&word_pointer) begin
           bank_pointer <= (bank_pointer == 2'd2) ? 2'd0 : bank_pointer + 2'd1;
@@ -71,8 +88,9 @@ module vid_view_stream #(
   end
 
   // RETURN PATH
-  // Edges after the request: 1 address register at the macro pins, 2 macro
-  // read, 3 lane register, 4 column exit, 5 band register (the buffer entry).
+  // Edges after the decision: 1 request register, 2 address register at the
+  // macro pins, 3 macro read, 4 lane register, 5 column exit, 6 band register
+  // (the buffer entry).
   // Requests are at least four edges apart, so one word at a time uses the
   // column exit and the band register.
   logic [1:0]            stage_bank;
@@ -91,15 +109,15 @@ module vid_view_stream #(
       band_bank <= 2'd0;
       column_exit <= '0;
     end else begin
-      if (request) begin
-        stage_bank <= request_bank;
-        stage_group <= request_word[10:9];
+      if (request_next) begin
+        stage_bank <= bank_pointer;
+        stage_group <= word_pointer[10:9];
       end
-      if (issued[1]) begin
+      if (issued[2]) begin
         exit_bank <= stage_bank;
         exit_group <= stage_group;
       end
-      if (issued[2]) begin
+      if (issued[3]) begin
         band_bank <= exit_bank;
       end
       for (int b = 0; b < 3; b++) begin
@@ -115,7 +133,7 @@ module vid_view_stream #(
   logic [3:0]                       write_pointer;
   logic [3:0]                       read_pointer;
 
-  assign buffer_write = |issued[6:3];
+  assign buffer_write = |issued[7:4];
   assign band_data = column_exit[band_bank];
   assign head = buffer[read_pointer];
 
