@@ -369,10 +369,13 @@ bit-interleaved: sample bit ``i`` of lane ``k`` is word bit ``4 * i + k``.
 - Each column carries two 16-bit read buses, one for each stream, registered at
   the column exit and again in the datapath band.
 
-The round trip from a request to the buffer is 5 edges: address register at the
-macro pins, macro read, lane register, column exit, band register. One more word
-covers the four samples of the word in use, so each prefetch buffer holds 12
-samples, and requests are issued on credits that count the samples in flight.
+The round trip from a request to the buffer is 6 edges: request register in the
+band, address register at the macro pins, macro read, lane register, column
+exit, band register. The request register was added after the first placement,
+because the request logic and 2 mm of wire did not fit in one cycle ahead of the
+address register. One word more covers the four samples of the word in use, so
+each prefetch buffer holds 12 samples, and requests are issued on credits that
+count the samples in flight.
 The buffers run up to 12 samples ahead of the live stream, across view changes,
 so no SRAM read latency lies on the result path and one sample per edge holds
 with no gap between views.
