@@ -294,7 +294,7 @@ class Case(NamedTuple):
 
 def workload(half):
     rng = random.Random(1001)
-    energies = alternate(4)
+    energies = alternate(5)
     views = phantom(THORAX, energies, rng)
     return Case("workload", stream(views, energies, no_gaps, zero_line, rng),
                 RESET_TRACK, RESET_MOTION, 0)
@@ -431,7 +431,7 @@ def malformed(half):
 BUILDERS = [workload, gaps, tracker, scan_a, scan_b, malformed, traffic, fresh, retune_a, retune_b]
 
 DESCRIPTIONS = {
-    "workload": "Four views back to back with moving oblique edges and a pulsing region.",
+    "workload": "Five views back to back, so that each stream reads every bank, with moving oblique edges and a pulsing region.",
     "gaps": "Three views with gaps of 1 to HALF edges next to both ends of most channels of views 1 and 2.",
     "tracker": "Three views of ramps, steps and coarse levels that force ties and both range ends at penalty 0.",
     "scan_a": "Three views with some gaps and ramps whose costs differ by exactly the penalty of 0x20.",
