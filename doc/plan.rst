@@ -397,11 +397,14 @@ channel ``c`` at address ``c``, coefficient ``4j + l`` in bits
 ``16l + 13 : 16l`` and zeros in bits ``16l + 15 : 16l + 14``. Software loads them
 over APB while enable is 0, and the macros keep them through both resets.
 
-The decomposition holds two coefficient register sets. Set ``c mod 2`` serves
-channel ``c``, and the set number travels with each sample. The set of channel
-``c`` is read from the three macros when live channel ``c`` captures its row 0,
-which is at least ``HALF + 8`` edges before its first result reaches S8 and at
-least 32 edges after the last result of channel ``c - 2`` has left S8. A
+The decomposition holds two coefficient register sets, the next and the current.
+The coefficients of channel ``c`` are read from the three macros into the next
+set when live channel ``c`` captures its row 0, and the parity ``c mod 2``
+travels with each sample. The first sample of that parity to enter S7 moves the
+next set into the current one, so S8 reads the current set with no select in
+front of it. The load of channel ``c`` comes at least ``HALF + 7`` edges before
+its first result enters S7 and after the first result of channel ``c - 1`` has
+done so, since 32 samples lie between them. A
 datapath read has priority over an APB access to the same macros, which waits.
 
 Clocks and resets

@@ -58,28 +58,60 @@ module vid_decompose
   logic valid_s8;
 
   // COEFFICIENT SETS
-  logic [SET_BITS-1:0] coef_set [2];
+  // A load fills the next set. The first sample of that set's parity to enter S7
+  // moves it into the current set, so S8 reads its coefficients straight from
+  // registers and no set select sits in front of the sum trees.
+  logic                next_clk;
+  logic                current_clk;
+  logic [SET_BITS-1:0] next_coefficients;
+  logic [SET_BITS-1:0] current_coefficients;
+  logic                next_set;
+  logic                next_fresh;
+  logic                swap;
+  logic                set_s6;
 
-  for (genvar set = 0; set < 2; set++) begin : g_set
-    logic set_clk;
-    logic [SET_BITS-1:0] coefficients;
+  assign swap = valid_s6 & next_fresh & (set_s6 == next_set);
 
-    vid_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (coef_load & (coef_load_set == 1'(set))),
-      .test_enable (scan_en),
-      .gated_clk   (set_clk)
-    );
+  vid_clock_gate u_gate_next (
+    .clk         (clk),
+    .enable      (coef_load),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
 
-    always_ff @(posedge set_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        coefficients <= '0;
-      end else begin
-        coefficients <= coef_load_data;
-      end
+  always_ff @(posedge next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_coefficients <= '0;
+    end else begin
+      next_coefficients <= coef_load_data;
     end
+  end
 
-    assign coef_set[set] = coefficients;
+  vid_clock_gate u_gate_current (
+    .clk         (clk),
+    .enable      (swap),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_coefficients <= '0;
+    end else begin
+      current_coefficients <= next_coefficients;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_set <= 1'b0;
+      next_fresh <= 1'b0;
+    end else if (coef_load) begin
+      next_set <= coef_load_set;
+      next_fresh <= 1'b1;
+    end else if (swap) begin
+      next_fresh <= 1'b0;
+    end
   end
 
   // ENERGY PRODUCTS
@@ -140,7 +172,6 @@ module vid_decompose
   logic [15:0]      high_s6;
   logic             row_first_s6;
   logic             view_first_s6;
-  logic             set_s6;
 
   vid_clock_gate u_gate_s6 (
     .clk         (clk),
@@ -176,7 +207,6 @@ module vid_decompose
   logic [15:0]      high_s7;
   logic             row_first_s7;
   logic             view_first_s7;
-  logic             set_s7;
 
   vid_clock_gate u_gate_s7 (
     .clk         (clk),
@@ -192,7 +222,6 @@ module vid_decompose
       high_s7 <= '0;
       row_first_s7 <= 1'b0;
       view_first_s7 <= 1'b0;
-      set_s7 <= 1'b0;
     end else begin
       for (int m = 0; m < 3; m++) begin
         product_s7[m] <= 16'((product_sum_s6[m] + product_carry_s6[m]) >> 16);
@@ -201,7 +230,6 @@ module vid_decompose
       high_s7 <= high_s6;
       row_first_s7 <= row_first_s6;
       view_first_s7 <= view_first_s6;
-      set_s7 <= set_s6;
     end
   end
 
@@ -213,7 +241,7 @@ module vid_decompose
   logic [1:0][SUM_BITS-1:0] total_sum;
   logic [1:0][SUM_BITS-1:0] total_carry;
 
-  assign coefficients_s7 = set_s7 ? coef_set[1] : coef_set[0];
+  assign coefficients_s7 = current_coefficients;
   assign operand = {product_s7[2], product_s7[1], product_s7[0], high_s7, low_s7};
 
   for (genvar result = 0; result < 2; result++) begin : g_result
