@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before any RTL was written, by
 working concrete cases through it for ordinary operation, for limits, errors and
 mode changes, and for the budgets. A second reading of the plan added the cases
 S1 to S4. Every finding below is serious, and the figures use
-``N_DIRECTIONS = 9`` (``HALF = 4``, ``D = 9``). The table gives the failing case
+``N_DIRECTIONS = 9`` (``HALF = 4``, ``D = 9``), the value under review, before the first synthesis set it to 7. The table gives the failing case
 in short, the fix now in the specification, and the test or run that covers it.
 
 .. list-table::

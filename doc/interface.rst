@@ -173,7 +173,7 @@ Port timing
 Every port is driven by ``sg13g2_buf_2`` and loaded by 15 fF, but for the clock
 ports, which are driven by ``sg13g2_buf_8``. The latency from the capture of the
 last sample that a result depends on to its output register is at most
-``9 + HALF`` edges of ``clk`` (13 at ``N_DIRECTIONS = 9``). A result leaves
+``9 + HALF`` edges of ``clk`` (12 at ``N_DIRECTIONS = 7``). A result leaves
 exactly 9 edges after its centre event, so the packer can tag the gantry angle
 at a fixed offset.
 

@@ -25,10 +25,10 @@ Sizes
      - Value
      - Meaning
    * - ``N_DIRECTIONS``
-     - 9 (odd, 7 to 11)
+     - 7 (odd, 7 to 11), see below
      - candidate edge directions
    * - ``HALF``
-     - ``(N_DIRECTIONS - 1) / 2``, 4
+     - ``(N_DIRECTIONS - 1) / 2``, 3
      - row reach of the direction window
    * - ``D``
      - 9
@@ -43,7 +43,11 @@ Sizes
      - 50 MHz, asynchronous to ``clk``
      -
 
-``N_DIRECTIONS`` is set in ``vid_pkg`` and is not a port parameter.
+``N_DIRECTIONS`` is set in ``vid_pkg`` and is not a port parameter. The plan
+started at 9. The first full synthesis at 9 gave 44,370 cells, of which about
+9,200 are buffers, so about 35,200 logic cells against the planned 31,000. The
+requirements set the count within 7 to 11 to come nearest the plan, which is 7.
+The planned size is corrected to the count at 7 (see the run records).
 
 Function
 --------
@@ -204,8 +208,8 @@ The last sample that the result of row ``r`` depends on is live row
 ``min(r + HALF, 31)``. For ``r <= 31 - HALF`` its capture is the centre event,
 so the latency is ``D``. Row 31 reaches slot ``HALF`` exactly ``HALF`` edges
 after its capture, whether samples or gaps follow, and the last ``HALF`` rows of
-a channel depend on it. The worst latency is therefore ``D + HALF``, which is 13
-edges at ``N_DIRECTIONS = 9`` and 14 at 11, within the bound of 14. No stage may
+a channel depend on it. The worst latency is therefore ``D + HALF``, which is 12
+edges at ``N_DIRECTIONS = 7``, 13 at 9 and 14 at 11, within the bound of 14. No stage may
 be added without removing another.
 
 Throughput

@@ -2,7 +2,7 @@
 package vid_pkg;
 
   // DIRECTION WINDOW
-  localparam int N_DIRECTIONS = 9;
+  localparam int N_DIRECTIONS = 7;
   localparam int HALF = (N_DIRECTIONS - 1) / 2;
   localparam int DIRECTION_BITS = $clog2(N_DIRECTIONS);
 
