@@ -47,7 +47,8 @@ Sizes
 started at 9. The first full synthesis at 9 gave 44,370 cells, of which about
 9,200 are buffers, so about 35,200 logic cells against the planned 31,000. The
 requirements set the count within 7 to 11 to come nearest the plan, which is 7.
-The planned size is corrected to the count at 7 (see the run records).
+At 7 the synthesis gives 38,408 cells, of which 7,785 are buffers, so 30,623
+logic cells, and the planned size of 31,000 stands (see the run records).
 
 Function
 --------
