@@ -69,7 +69,7 @@
      .threshold            (threshold),
      .slope                (slope),
      .error_view_length    (error_view_length),
-@@ -302,6 +304,7 @@
+@@ -306,6 +308,7 @@
      .sample_centre_high   (sample_centre_high),
      .window_clear         (window_clear),
      .penalty              (penalty),
@@ -87,11 +87,31 @@
    input  logic [15:0]  threshold,
    input  logic [7:0]   slope,
  
-@@ -116,6 +117,7 @@
+@@ -40,16 +41,19 @@
+   // The registers sit with the APB logic in the north channel. A local copy in
+   // the band takes the long wires out of the paths that use them.
+   logic [7:0]  penalty_local;
++  logic [7:0]  margin_local;
+   logic [15:0] threshold_local;
+   logic [7:0]  slope_local;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       penalty_local <= 8'h10;
++      margin_local <= 8'h00;
+       threshold_local <= 16'h0100;
+       slope_local <= 8'h40;
+     end else begin
+       penalty_local <= penalty;
++      margin_local <= margin;
+       threshold_local <= threshold;
+       slope_local <= slope;
+     end
+@@ -135,6 +139,7 @@
      .rst_n        (rst_n),
      .scan_en      (scan_en),
-     .penalty      (penalty),
-+    .margin       (margin),
+     .penalty      (penalty_local),
++    .margin       (margin_local),
      .valid_s1     (valid_s1),
      .cost_s1      (cost_s1),
      .candidate_s1 (candidate_s1),

@@ -36,6 +36,25 @@ module vid_datapath (
 
   import vid_pkg::*;
 
+  // CONFIGURATION COPY
+  // The registers sit with the APB logic in the north channel. A local copy in
+  // the band takes the long wires out of the paths that use them.
+  logic [7:0]  penalty_local;
+  logic [15:0] threshold_local;
+  logic [7:0]  slope_local;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      penalty_local <= 8'h10;
+      threshold_local <= 16'h0100;
+      slope_local <= 8'h40;
+    end else begin
+      penalty_local <= penalty;
+      threshold_local <= threshold;
+      slope_local <= slope;
+    end
+  end
+
   // WINDOWS
   logic                          centre_event;
   logic [N_DIRECTIONS-1:0][15:0] prev_pick_s0;
@@ -115,7 +134,7 @@ module vid_datapath (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .penalty      (penalty),
+    .penalty      (penalty_local),
     .valid_s1     (valid_s1),
     .cost_s1      (cost_s1),
     .candidate_s1 (candidate_s1),
@@ -139,8 +158,8 @@ module vid_datapath (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .threshold      (threshold),
-    .slope          (slope),
+    .threshold      (threshold_local),
+    .slope          (slope_local),
     .valid_s1       (valid_s1),
     .motion_s1      (cost_s1[HALF]),
     .centre_s1      (centre_s1),
