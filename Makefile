@@ -1,0 +1,58 @@
+NUM_CORES ?= 8
+FLOW_DIR ?= build/flow
+DESIGN_JSON ?= design.json
+PYTHON ?= python3
+OPENROAD_EXE ?= $(shell command -v openroad)
+YOSYS_EXE ?= $(shell command -v yosys)
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME is not set: it names the flow folder of OpenROAD-flow-scripts)
+endif
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+work_home := $(abspath $(FLOW_DIR))
+logs := $(FLOW_DIR)/logs/ihp-sg13g2/shandur_vid/base
+library := flow/shandur_vid
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_JSON=$(abspath $(DESIGN_JSON)) WORK_HOME=$(work_home) NUM_CORES=$(NUM_CORES) \
+	OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE)
+rtl := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+constraints := $(wildcard flow/*.sdc)
+
+.PHONY: synth floorplan place cts grt route final ci-flow stamps clean-flow
+
+# STAGES
+synth floorplan place cts grt route: stamps
+	$(orfs) $@
+
+final: stamps
+	$(orfs) finish
+
+# STAMPS
+# build may be a link whose target is gone on a fresh machine, so make its target first.
+stamps:
+	@[ -d build/ ] || mkdir -p "$$(readlink -m build)"
+	@mkdir -p $(FLOW_DIR)
+	@$(PYTHON) scripts/flow_stamps.py flow/config.mk $(FLOW_DIR)/stamps \
+		synth=DESIGN,MACROS,CORNERS,CELLS,SYNTHESIS,'STAGE STAMPS' $(DESIGN_JSON) $(rtl) $(constraints) \
+		floorplan=FLOORPLAN $(addprefix $(library)/,setup.tcl scan.tcl floorplan.tcl pdn.tcl tracks.tcl route.tcl) \
+		place=PLACEMENT $(addprefix $(library)/,setup.tcl scan.tcl) \
+		cts='CLOCK TREE' $(library)/clock.tcl $(constraints) \
+		route= $(library)/route.tcl \
+		final=
+
+# CI
+# The placed database is held to its constraints in each mode, and a name in them that
+# matches nothing only warns in OpenSTA, so the logs are read for that too.
+modes := func shift
+ci-flow: place
+	@for mode in $(modes); do \
+		VID_CHECK_MODE=$$mode $(orfs) run RUN_SCRIPT=$(CURDIR)/$(library)/check.tcl RUN_LOG_NAME_STEM=3_check_$$mode || exit 1; \
+	done
+	@! grep -HE '^\[WARNING STA-[0-9]+\].*(not found|no valid|ignored|unknown)' $(foreach mode,$(modes),$(logs)/3_check_$(mode).log)
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,84 @@
+# DESIGN
+export DESIGN_NAME = shandur_vid
+export DESIGN_NICKNAME = shandur_vid
+export PLATFORM = ihp-sg13g2
+export FLOW_VARIANT ?= base
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export VID_FLOW_DIR = $(PROJECT_ROOT)/flow/shandur_vid
+DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
+read_design = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(DESIGN_JSON)
+export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell $(read_design) files))
+export VERILOG_INCLUDE_DIRS := $(addprefix $(PROJECT_ROOT)/,$(shell $(read_design) inc))
+export SDC_FILE = $(PROJECT_ROOT)/flow/shandur_vid.sdc
+export VID_SDC_FILE = $(SDC_FILE)
+
+# MACROS
+sram_names = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+# The platform's copies of the SRAM Liberty give max_capacitance as "6.4e-14" pF, which stops
+# repair_design (RSZ-0169). The kit's own files give 0.064 pF and are otherwise the same.
+sram_libs = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+export ADDITIONAL_LEFS = $(foreach name,$(sram_names),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(sram_names),$(sram_libs)/$(name)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(foreach name,$(sram_names),$(sram_libs)/$(name)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach name,$(sram_names),$(sram_libs)/$(name)_fast_1p32V_m55C.lib)
+
+# CORNERS
+export CORNERS = slow fast
+
+# CELLS
+# The platform bars sg13g2_slgcp_1, which is the clock gate that the RTL instantiates.
+override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8620
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(VID_FLOW_DIR)/setup.tcl
+export POST_FLOORPLAN_TCL = $(VID_FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(VID_FLOW_DIR)/floorplan.tcl
+export PDN_TCL = $(VID_FLOW_DIR)/pdn.tcl
+export MAKE_TRACKS = $(VID_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(VID_FLOW_DIR)/route.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+export VID_CORE_MARGIN_X = 18.24
+export VID_CORE_MARGIN_Y = 18.90
+export VID_WEST_STRIP = 60            # 40 in the plan, widened for the north-south wiring
+export VID_COLUMN_GAP = 60            # 30 in the plan, widened for the north-south wiring
+export VID_CHANNEL = 40
+export VID_BAND = 330                 # 285 in the plan, widened to keep the datapath in the band
+export VID_HALO_PINS = 10             # keep-out on a macro's pin edge
+export VID_HALO_SIDES = 2             # keep-out on its other edges
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(VID_FLOW_DIR)/scan.tcl
+export VID_SCAN_CHAINS = 9
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 7
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(VID_FLOW_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 0.03
+export SETUP_SLACK_MARGIN = 0
+
+# STAGE STAMPS
+# The project Makefile rewrites a stamp only when the content of its stage's inputs changes.
+stamp = $(wildcard $(WORK_HOME)/stamps/$(1))
+stage_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+$(stage_results)/1_1_yosys_canonicalize.rtlil: $(call stamp,synth)
+$(stage_results)/2_1_floorplan.odb: $(call stamp,floorplan)
+$(stage_results)/3_1_place_gp_skip_io.odb: $(call stamp,place)
+$(stage_results)/4_1_cts.odb: $(call stamp,cts)
+$(stage_results)/5_1_grt.odb: $(call stamp,route)
+$(stage_results)/6_1_fill.odb: $(call stamp,final)
