@@ -46,9 +46,21 @@ figure not read.
      - 1,662
      - -
      - -
+   * - t4 (N=7, band 330, CI)
+     - 9e2b97e
+     - detailed placement
+     - -3.64 before repair
+     - -1,232
+     - -
+     - -
+     - -
+     - 2,619,513 (79%)
 
 Records:
 
 - ``t1-first-placement.rst``: the stream request path and the cell count
 - ``t2-tree-and-global-route.rst``: the coefficient set select and the band's
   congestion
+- ``t4-placement-at-seven.rst``: the placement that CI makes, at seven
+  directions on the 330 um band
+- ``eco-estimate.rst``: cells that the ECO revision adds
