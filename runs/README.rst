@@ -55,6 +55,15 @@ figure not read.
      - -
      - -
      - 2,619,513 (79%)
+   * - t5 (t4 and the tree)
+     - 9e2b97e
+     - clock tree, repair
+     - -1.60
+     - -109.8
+     - +0.02
+     - -
+     - -
+     - +0.6% hold buffers
 
 Records:
 
@@ -63,4 +72,6 @@ Records:
   congestion
 - ``t4-placement-at-seven.rst``: the placement that CI makes, at seven
   directions on the 330 um band
+- ``t5-tree-and-repair.rst``: the tree and repair on t4, and the bound of the
+  held APB fields
 - ``eco-estimate.rst``: cells that the ECO revision adds
