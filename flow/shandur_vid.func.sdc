@@ -67,15 +67,8 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # APB CROSSINGS
 # The request and acknowledge pass two-flop synchronizers, and the held address, data,
 # direction, read data and error flag are stable while the request is high. Every path
-# between the clocks is bounded by one core period, but for the held fields below, and has
-# no hold check.
+# between the clocks is therefore bounded by one core period and has no hold check.
 set_max_delay 8.620 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 8.620 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-
-# The core takes the held address, direction and write data at the edge after the request
-# leaves the second synchronizer stage, which is at least two core periods after the
-# request can first be captured. Those fields load with the request and hold while it
-# is high, so their bound is two core periods.
-set_max_delay 17.240 -ignore_clock_latency -from [get_pins {u_control.u_bridge.request_address*/CLK u_control.u_bridge.request_write*/CLK}] -to [get_clocks clk]

@@ -66,9 +66,3 @@ set_max_delay 8.620 -ignore_clock_latency -from [get_clocks pclk] -to [get_clock
 set_max_delay 8.620 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-
-# The core takes the held address, direction and write data at the edge after the request
-# leaves the second synchronizer stage, which is at least two core periods after the
-# request can first be captured. Those fields load with the request and hold while it
-# is high, so their bound is two core periods.
-set_max_delay 17.240 -ignore_clock_latency -from [get_pins {u_control.u_bridge.request_address*/CLK u_control.u_bridge.request_write*/CLK}] -to [get_clocks clk]
