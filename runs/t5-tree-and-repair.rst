@@ -23,9 +23,18 @@ configuration and coefficient registers. They were timed against the one core
 period that bounds every path between ``pclk`` and ``clk``. The core takes those
 fields only at the edge after the request has passed both synchronizer stages,
 which is two core periods after the request can first be captured, and they
-hold while the request is high. We gave them that bound of 17.24 ns, with its
-reason, in both modes' constraints. The request, acknowledge and reset
-synchronizer inputs keep the one-period bound.
+hold while the request is high, so their bound can be two core periods
+(17.24 ns) while the request, acknowledge and reset synchronizer inputs keep one.
+We wrote that bound on the clock pins of the bridge's held registers, but the
+flow writes its constraints after scan replacement, which removes those flops,
+and the written file then had an empty ``-from``::
+
+    [ERROR STA-0562] get_clocks -to is not a known keyword or flag.
+    Error: 2_1_floorplan.sdc, 397 STA-0562
+
+The bound was taken back, so these 62 misses stand. It needs a form that
+survives scan replacement (the held nets, or a bound read again after the
+replacement), and the misses are listed in signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +44,7 @@ synchronizer inputs keep the one-period bound.
      - t5 (after the tree and repair)
    * - worst setup, slow corner
      - -3.64 ns
-     - -1.60 ns, all on the held APB fields
+     - -1.60 ns, all on the held APB fields (open)
    * - setup TNS
      - -1,232 ns
      - -109.8 ns
