@@ -40,7 +40,7 @@ stamps:
 		synth=DESIGN,MACROS,CORNERS,CELLS,SYNTHESIS,'STAGE STAMPS' $(DESIGN_JSON) $(rtl) $(constraints) \
 		floorplan=FLOORPLAN $(addprefix $(library)/,setup.tcl scan.tcl floorplan.tcl pdn.tcl tracks.tcl route.tcl) \
 		place=PLACEMENT $(addprefix $(library)/,setup.tcl scan.tcl) \
-		cts='CLOCK TREE' $(library)/clock.tcl $(constraints) \
+		cts='CLOCK TREE' $(addprefix $(library)/,macro_clock.tcl clock.tcl) $(constraints) \
 		route= $(library)/route.tcl \
 		final=
 
@@ -56,3 +56,6 @@ ci-flow: place
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# HAND-OFF
+-include flow/handoff.mk

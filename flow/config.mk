@@ -65,6 +65,7 @@ export POST_GLOBAL_PLACE_TCL = $(VID_FLOW_DIR)/scan.tcl
 export VID_SCAN_CHAINS = 9
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(VID_FLOW_DIR)/macro_clock.tcl
 export CTS_CLUSTER_SIZE = 7
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -72,3 +72,10 @@ set_max_delay 8.620 -ignore_clock_latency -from [get_clocks pclk] -to [get_clock
 set_max_delay 8.620 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# HELD APB FIELDS
+# The core takes the held address, direction and write data only after the request has passed
+# both synchronizer stages, at least two core periods after the fields load, and they hold
+# while the request is high. Their bound is two core periods. It names the fields' nets,
+# because scan replacement rebuilds the flops and would leave a -from on them empty.
+set_max_delay 17.240 -ignore_clock_latency -through [get_nets {u_control.request_address[*] u_control.request_write u_control.request_write_data[*]}] -to [get_clocks clk]

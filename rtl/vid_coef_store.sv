@@ -27,6 +27,7 @@ module vid_coef_store (
   logic        apb_issue;
   logic        apb_issued;
   logic        apb_reading;
+  logic        apb_captured;
 
   logic        load_issued;
   logic        load_reading;
@@ -44,7 +45,6 @@ module vid_coef_store (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] read_data [3];              // bits 16l+15:16l+14 are padding
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [63:0] apb_macro_data;
 
   // ARBITRATION
   // A set load always wins and a pending APB access waits for a free edge.
@@ -56,6 +56,7 @@ module vid_coef_store (
       macro_select <= 3'b000;
       apb_issued <= 1'b0;
       apb_reading <= 1'b0;
+      apb_captured <= 1'b0;
       load_issued <= 1'b0;
       load_reading <= 1'b0;
       load_set_issued <= 1'b0;
@@ -73,6 +74,7 @@ module vid_coef_store (
 
       apb_issued <= apb_issue;
       apb_reading <= apb_issued & ~apb_write;
+      apb_captured <= apb_reading;
 
       load_issued <= coef_request;
       load_reading <= load_issued;
@@ -145,6 +147,9 @@ module vid_coef_store (
   );
 
   // SET LOAD REGISTER
+  // An APB read also passes through this register, next to the macros, because the
+  // macros' clock-to-output leaves no room for the lane select across the die.
+  // The datapath takes it only with coef_load.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_load <= 1'b0;
@@ -154,6 +159,9 @@ module vid_coef_store (
       coef_load <= load_reading;
       if (load_reading) begin
         coef_load_set <= load_set_reading;
+      end
+
+      if (load_reading || apb_reading) begin
         for (int macro = 0; macro < 3; macro++) begin
           for (int lane = 0; lane < 4; lane++) begin
             coef_load_data[COEF_BITS * (4 * macro + lane) +: COEF_BITS] <= read_data[macro][16 * lane +: COEF_BITS];
@@ -164,9 +172,8 @@ module vid_coef_store (
   end
 
   // APB RESPONSE
-  // The index is still held by the bridge, so it selects the lane directly.
-  assign apb_done = (apb_issued & apb_write) | apb_reading;
-  assign apb_macro_data = read_data[apb_index[3:2]];
-  assign apb_read_data = apb_macro_data[16 * apb_index[1:0] +: COEF_BITS];
+  // The index is still held by the bridge, so it selects the coefficient directly.
+  assign apb_done = (apb_issued & apb_write) | apb_captured;
+  assign apb_read_data = coef_load_data[COEF_BITS * apb_index +: COEF_BITS];
 
 endmodule
