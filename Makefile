@@ -41,8 +41,8 @@ stamps:
 		floorplan=FLOORPLAN $(addprefix $(library)/,setup.tcl scan.tcl floorplan.tcl pdn.tcl tracks.tcl route.tcl) \
 		place=PLACEMENT $(addprefix $(library)/,setup.tcl scan.tcl) \
 		cts='CLOCK TREE' $(addprefix $(library)/,macro_clock.tcl clock.tcl) $(constraints) \
-		route= $(library)/route.tcl \
-		final=
+		route=ROUTING $(library)/route.tcl \
+		final=GDS
 
 # CI
 # The placed database is held to its constraints in each mode, and a name in them that

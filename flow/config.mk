@@ -52,12 +52,15 @@ export VID_CORE_MARGIN_X = 18.24
 export VID_CORE_MARGIN_Y = 18.90
 export VID_WEST_STRIP = 60            # 40 in the plan, widened for the north-south wiring
 export VID_COLUMN_GAP = 60            # 30 in the plan, widened for the north-south wiring
-export VID_CHANNEL = 40
+export VID_CHANNEL = 70            # 40 in the plan, widened to hold the ring ports of two macro rows
 export VID_BAND = 330                 # 285 in the plan, widened to keep the datapath in the band
 export VID_HALO_PINS = 10             # keep-out on a macro's pin edge
 export VID_HALO_SIDES = 2             # keep-out on its other edges
 
 # PLACEMENT
+# The platform lets repair swap only cells of one outline, which left weak gates on long
+# wires after the tree. Any size may be chosen here.
+override export MATCH_CELL_FOOTPRINT = 0
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -72,6 +75,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VID_FLOW_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.03
 export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+# Decap cells break the kit's Metal1 rule M1.b, so the rows are filled with filler cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# GDS
+export ADDITIONAL_GDS = $(foreach name,$(sram_names),$(PLATFORM_DIR)/gds/$(name).gds)
 
 # STAGE STAMPS
 # The project Makefile rewrites a stamp only when the content of its stage's inputs changes.

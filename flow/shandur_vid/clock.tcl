@@ -1,34 +1,37 @@
 set block [ord::get_db_block]
 
 # MACRO CLOCK PINS
-# A view macro joins the net that feeds its port's output gate. A coefficient macro joins
-# the leaf that clocks most of the set load register bits it drives.
-proc clock_net_of {inst_name pin} {
-  set inst [[ord::get_db_block] findInst $inst_name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 922 "No instance $inst_name for a macro clock."
+# A macro joins the leaf that clocks most of its port registers: the registers on its
+# address, data, lane and strobe pins for a view macro, and the set load register bits that
+# take its output for a coefficient macro. The ports' output gates get an early tree of
+# their own, so their nets would clock a macro about 1 ns ahead of its port.
+proc majority_leaf {pattern {low 0} {high 1000000}} {
+  array set count {}
+  foreach flop [[ord::get_db_block] getInsts] {
+    set bit 0
+    if {![regexp $pattern [$flop getName] -> bit]} continue
+    if {$bit eq ""} { set bit 0 }
+    set clock_pin [$flop findITerm CLK]
+    if {$clock_pin ne "NULL" && $bit >= $low && $bit <= $high} {
+      incr count([$clock_pin getNet])
+    }
   }
-  return [[$inst findITerm $pin] getNet]
+  set net "NULL"
+  set best 0
+  foreach leaf [array names count] {
+    if {$count($leaf) > $best} { set net $leaf; set best $count($leaf) }
+  }
+  return $net
 }
 set joined 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]
   if {[regexp {^(u_ring_b\d+_g\d+)\.} $name -> port]} {
-    set net [clock_net_of $port.u_output_gate.u_cell CLK]
+    set net [majority_leaf "^$port\\.macro_"]
   } elseif {[regexp {u_coef(\d+)\.u_macro$} $name -> macro]} {
-    array unset count
-    foreach flop [$block getInsts] {
-      if {[regexp {^u_control\.u_coef_store\.coef_load_data\\\[(\d+)\\\]} [$flop getName] -> bit]
-          && $bit / 56 == $macro} {
-        incr count([[$flop findITerm CLK] getNet])
-      }
-    }
-    set net "NULL"
-    set best 0
-    foreach leaf [array names count] {
-      if {$count($leaf) > $best} { set net $leaf; set best $count($leaf) }
-    }
+    set net [majority_leaf {^u_control\.u_coef_store\.coef_load_data\\\[(\d+)\\\]} \
+      [expr {56 * $macro}] [expr {56 * $macro + 55}]]
   } else {
     utl::error FLW 923 "Macro $name has no clock rule."
   }
@@ -51,7 +54,47 @@ read_sdc $::env(VID_SDC_FILE)
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# Setup repair strings chains of up to 30 single-load rebuffer cells on a few side paths and
+# then fails on them (det_view_start into the ingress, -1.21 ns with the chain, +2.06 ns and
+# hold still met without it). Chains of three or more are removed and repair runs again.
+# remove_buffers with no names would strip every buffer, the clock tree too.
+proc rebuffer_chain_members {} {
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set next [[$inst findITerm X] getNet]
+    set length 1
+    while {$next ne "NULL"} {
+      set loads {}
+      foreach iterm [$next getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+      }
+      if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} break
+      incr length
+      set next [[[lindex $loads 0] findITerm X] getNet]
+    }
+    if {$length >= 3} {
+      set next $inst
+      for {set step 0} {$step < $length} {incr step} {
+        lappend members [$next getName]
+        foreach iterm [[[$next findITerm X] getNet] getITerms] {
+          if {[$iterm isInputSignal]} { set next [$iterm getInst] }
+        }
+      }
+    }
+  }
+  return [lsort -unique $members]
+}
+
 repair_timing_helper
+for {set round 0} {$round < 3} {incr round} {
+  set chained [rebuffer_chain_members]
+  if {[llength $chained] == 0} break
+  utl::info FLW 930 "Removing [llength $chained] chained rebuffer cells."
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -16,3 +16,26 @@ foreach inst [$block getInsts] {
   lappend ::macro_clock_pins [$inst getName] [$net getName]
 }
 utl::info FLW 921 "Took [expr {[llength $::macro_clock_pins] / 2}] macro clock pins off the tree."
+
+# READ REGISTERS AT THE PINS
+# Each view port's read register sits beside its lane select, so the wire to the band
+# hangs on the register's output and not on the select after the macro's clock-to-output.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_ring_b\d+_g\d+\.read_data\\\[\d+\\\]} [$inst getName]]} continue
+  set driver "NULL"
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "NULL"} {
+    utl::error FLW 927 "[$inst getName] has no driver on D."
+  }
+  $inst setLocation {*}[$driver getLocation]
+  incr moved
+}
+if {$moved != 192} {
+  utl::error FLW 928 "Moved $moved read registers, 192 expected."
+}
+detailed_placement
+check_placement
+utl::info FLW 929 "Moved $moved read registers beside their lane selects."
