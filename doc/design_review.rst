@@ -78,15 +78,18 @@ in short, the fix now in the specification, and the test or run that covers it.
    * - R10
      - A macro clock pin on its port's gated leaf stops the clock of a write
        bank's macro, and every write is lost.
-     - ``A_CLK`` on the ungated parent, within 0.3 ns of the port registers.
-     - skew of ``A_CLK`` against the port registers after the tree; read-path
-       slack at the slow corner
+     - ``A_CLK`` ungated, within 0.3 ns of the port registers. The gate's own
+       input net arrives about 1 ns early, so ``A_CLK`` joins the ungated leaf of
+       its port's launch registers after the tree.
+     - ``scripts/clock_report.py`` after the tree: worst 0.283 ns (run t8); read
+       path met at the slow corner
    * - R11
      - 27,900 of 30,000 cells in a 250 um band, about 0.49 of 0.59 mm2 clear of
        halos. With the tree and repair the band passes 90%.
      - Band about 285 um, channels about 40 um, band at most 65% at placement,
-       die grows in height if needed.
-     - trial placement: band density and channel overflow at global route
+       die grows in height if needed. Trials set the band at 330 um and the
+       channels at 70 um.
+     - trial placement: band density 56.9%, no overflow at global route (run t8)
    * - S1
      - View 10 arrives one sample short. Both streams still owe channel 255 row
        31 when view 11 starts, so every later result of the scan pairs rows one

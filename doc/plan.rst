@@ -412,6 +412,12 @@ its first result enters S7 and after the first result of channel ``c - 1`` has
 done so, since 32 samples lie between them. A
 datapath read has priority over an APB access to the same macros, which waits.
 
+An APB read of a coefficient also passes through the next-set load register,
+which lies beside the macros, and is selected by the held index one edge later.
+The decomposition takes that register only on a set load. The direct select from
+``A_DOUT`` into the response register crossed the die after the macro's 5.4 ns
+clock-to-output and missed the period by 1.6 ns.
+
 Clocks and resets
 -----------------
 
@@ -435,8 +441,14 @@ Both clocks are created on their ports and have no generated clocks. Clock gates
 (``vid_clock_gate``, one ``sg13g2_slgcp_1``) stop each ring port's output
 register, the window slots, the coefficient set loads and the decomposition
 stages when they have nothing to take. The test enable of every gate is
-``scan_en``. A macro's ``A_CLK`` is never gated and hangs on the ungated parent
-of its port's gate.
+``scan_en``. A macro's ``A_CLK`` is never gated. It hangs on the ungated leaf
+that clocks most of its port's launch registers (address, data, lane mask and
+strobes of a view macro, the next-set bits of a coefficient macro). The tree
+builder gives the clock gates an early branch of their own, so the net that feeds
+a port's output gate arrives about 1 ns before the port registers at the slow
+corner and cannot serve. The macro pins are taken off the clock before the tree
+is built and joined to those leaves after it, and the read registers of every
+view port are placed beside their lane selects.
 
 Resets
 ~~~~~~
@@ -540,6 +552,20 @@ margins, about 2,490 um. The standard cells after scan insertion are planned to
 fill 52% of the core less the macro footprints and their keep-outs, and the band
 at most 65% at placement, since the tree and repair add 15 to 20%. The trial
 placement and its global route decide the split between band and channels.
+
+The trial placements set these sizes:
+
+- West strip and column gaps of 60 um, to carry the north-south wiring.
+- A band of 330 um. At 285 um the band overflowed at global route (18,857 with
+  nine directions).
+- Channels of 70 um. A 40 um south channel cannot hold the ports of S1 and S2,
+  so the placer pushed their lane selects into the north channel, and their wires
+  crossed the north stack (6,262 overflow) and missed the read path by 1.09 ns.
+
+The outline is then 2,570.88 x 1,398.60 um (1.84:1), below the 1.9:1 that
+growth of the band alone was to allow. The cells fill 40.3% of the core less the
+macros and keep-outs at the start, short of the planned 52%, because the macro
+rows and channels fix the outline and the band holds 56.9%.
 
 Pins: detector inputs, ``clk`` and ``rst_n`` on the west edge in the band, the
 test ports on the west edge south of them, results on the east edge in the band,

@@ -64,6 +64,33 @@ figure not read.
      - -
      - -
      - +0.6% hold buffers
+   * - t6 (t4 floorplan, held-field bound)
+     - 7649746
+     - clock tree, repair
+     - -1.60 (coefficient readback)
+     - -27.4
+     - +0.02
+     - -
+     - -
+     - -
+   * - t7 (readback registered, ``A_CLK`` on gate nets)
+     - ba90163
+     - global route, stopped
+     - -1.09 (view macro read)
+     - -23.3
+     - +0.03
+     - 6,262 at the 10th pass
+     - -
+     - -
+   * - t8 (70 um channels, read registers at the pins)
+     - 004ce47
+     - global route, then detailed route
+     - -0.10 after the tree, +0.006 after global route repair
+     - -0.6
+     - +0.03
+     - 0
+     - see its record
+     - 2,693,016 (78%)
 
 Records:
 
@@ -74,4 +101,6 @@ Records:
   directions on the 330 um band
 - ``t5-tree-and-repair.rst``: the tree and repair on t4, and the bound of the
   held APB fields
+- ``t6-t8-channels-and-macro-clocks.rst``: coefficient readback, the ring
+  ports' channels, macro clocks and repair chains
 - ``eco-estimate.rst``: cells that the ECO revision adds
