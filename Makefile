@@ -40,8 +40,9 @@ stamps:
 		synth=DESIGN,MACROS,CORNERS,CELLS,SYNTHESIS,'STAGE STAMPS' $(DESIGN_JSON) $(rtl) $(constraints) \
 		floorplan=FLOORPLAN $(addprefix $(library)/,setup.tcl scan.tcl floorplan.tcl pdn.tcl tracks.tcl route.tcl) \
 		place=PLACEMENT $(addprefix $(library)/,setup.tcl scan.tcl) \
-		cts='CLOCK TREE' $(addprefix $(library)/,macro_clock.tcl clock.tcl) $(constraints) \
+		cts='CLOCK TREE' $(addprefix $(library)/,macro_clock.tcl clock.tcl repair.tcl) $(constraints) \
 		route=ROUTING $(library)/route.tcl \
+		detail= $(library)/route.tcl \
 		final=GDS
 
 # CI

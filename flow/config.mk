@@ -52,7 +52,8 @@ export VID_CORE_MARGIN_X = 18.24
 export VID_CORE_MARGIN_Y = 18.90
 export VID_WEST_STRIP = 60            # 40 in the plan, widened for the north-south wiring
 export VID_COLUMN_GAP = 60            # 30 in the plan, widened for the north-south wiring
-export VID_CHANNEL = 70            # 40 in the plan, widened to hold the ring ports of two macro rows
+export VID_SOUTH_CHANNEL = 70         # 40 in the plan, widened to hold the ring ports of two macro rows
+export VID_NORTH_CHANNEL = 50         # 40 in the plan, for the APB bus along the channel
 export VID_BAND = 330                 # 285 in the plan, widened to keep the datapath in the band
 export VID_HALO_PINS = 10             # keep-out on a macro's pin edge
 export VID_HALO_SIDES = 2             # keep-out on its other edges
@@ -61,7 +62,7 @@ export VID_HALO_SIDES = 2             # keep-out on its other edges
 # The platform lets repair swap only cells of one outline, which left weak gates on long
 # wires after the tree. Any size may be chosen here.
 override export MATCH_CELL_FOOTPRINT = 0
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(VID_FLOW_DIR)/scan.tcl
@@ -77,6 +78,9 @@ export HOLD_SLACK_MARGIN = 0.03
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
+# Repair at global route spent 24 minutes on hold at the macro pins, one buffer at a time,
+# and its last incremental route ended in congestion (GRT-0232). Repair stays with the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 # Decap cells break the kit's Metal1 rule M1.b, so the rows are filled with filler cells only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
@@ -92,4 +96,5 @@ $(stage_results)/2_1_floorplan.odb: $(call stamp,floorplan)
 $(stage_results)/3_1_place_gp_skip_io.odb: $(call stamp,place)
 $(stage_results)/4_1_cts.odb: $(call stamp,cts)
 $(stage_results)/5_1_grt.odb: $(call stamp,route)
+$(stage_results)/5_2_route.odb: $(call stamp,detail)
 $(stage_results)/6_1_fill.odb: $(call stamp,final)

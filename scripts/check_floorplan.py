@@ -137,9 +137,9 @@ def check_rows(block, settings, slots, report, dbu):
             problems.append(f"S1 of column {column} is off the south core edge")
         if s2[3] != coef[1] or n2[3] != n1[1]:
             problems.append(f"column {column} has a stack that is not back to back")
-        for name, found, wanted in (("south channel", s2[1] - s1[3], float(settings["VID_CHANNEL"])),
+        for name, found, wanted in (("south channel", s2[1] - s1[3], float(settings["VID_SOUTH_CHANNEL"])),
                                     ("band", n2[1] - coef[3], float(settings["VID_BAND"])),
-                                    ("north channel", core[3] - n1[3], float(settings["VID_CHANNEL"]))):
+                                    ("north channel", core[3] - n1[3], float(settings["VID_NORTH_CHANNEL"]))):
             if not near(found, wanted, row_height):
                 problems.append(f"{name} of column {column} is {um(found):.2f} um, planned {wanted}")
     columns = [bbox.get(("N1", column)) for column in range(3)]

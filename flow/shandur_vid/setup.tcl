@@ -25,18 +25,19 @@ proc snap {value step} { return [expr {ceil($value / $step - 1e-6) * $step}] }
 # Heights from the south core edge, each stack starting on a row boundary.
 set strip $::env(VID_WEST_STRIP)
 set gap $::env(VID_COLUMN_GAP)
-set channel $::env(VID_CHANNEL)
+set south_channel $::env(VID_SOUTH_CHANNEL)
+set north_channel $::env(VID_NORTH_CHANNEL)
 set band $::env(VID_BAND)
 
 set ::floorplan(S1) 0.0
-set ::floorplan(S2) [snap [expr {$view_height + $channel}] $row_height]
+set ::floorplan(S2) [snap [expr {$view_height + $south_channel}] $row_height]
 set ::floorplan(coef) [expr {$::floorplan(S2) + $view_height}]
 set ::floorplan(band_bottom) [expr {$::floorplan(coef) + $coef_height}]
 set ::floorplan(N2) [snap [expr {$::floorplan(band_bottom) + $band}] $row_height]
 set ::floorplan(band_top) $::floorplan(N2)
 set ::floorplan(N1) [expr {$::floorplan(N2) + $view_height}]
 set ::floorplan(north_channel) [expr {$::floorplan(N1) + $view_height}]
-set core_height [snap [expr {$::floorplan(north_channel) + $channel}] $row_height]
+set core_height [snap [expr {$::floorplan(north_channel) + $north_channel}] $row_height]
 
 # COLUMNS
 set ::floorplan(column0) [snap $strip $site_width]
