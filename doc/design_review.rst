@@ -87,9 +87,9 @@ in short, the fix now in the specification, and the test or run that covers it.
      - 27,900 of 30,000 cells in a 250 um band, about 0.49 of 0.59 mm2 clear of
        halos. With the tree and repair the band passes 90%.
      - Band about 285 um, channels about 40 um, band at most 65% at placement,
-       die grows in height if needed. Trials set the band at 330 um and the
-       channels at 70 um.
-     - trial placement: band density 56.9%, no overflow at global route (run t8)
+       die grows in height if needed. Trials set the band at 330 um, the
+       south channel at 70 um and the north channel at 50 um.
+     - trial placement: band density 59.2%, no overflow at global route (run t9)
    * - S1
      - View 10 arrives one sample short. Both streams still owe channel 255 row
        31 when view 11 starts, so every later result of the scan pairs rows one

@@ -558,14 +558,19 @@ The trial placements set these sizes:
 - West strip and column gaps of 60 um, to carry the north-south wiring.
 - A band of 330 um. At 285 um the band overflowed at global route (18,857 with
   nine directions).
-- Channels of 70 um. A 40 um south channel cannot hold the ports of S1 and S2,
-  so the placer pushed their lane selects into the north channel, and their wires
+- A south channel of 70 um. At 40 um it cannot hold the ports of S1 and S2, so
+  the placer pushed their lane selects into the north channel, and their wires
   crossed the north stack (6,262 overflow) and missed the read path by 1.09 ns.
+- A north channel of 50 um. At 40 um the APB bus and bridge overflowed it at the
+  gap west of the middle column (112 after the router's last pass). At 60 and
+  70 um the placer moved motion-blend registers from the band into it, and one
+  of their wires, routed around the north stack, was 2.1 mm long (-7.3 ns).
+- A target density of 0.65 in the placer, so the band keeps its own logic.
 
-The outline is then 2,570.88 x 1,398.60 um (1.84:1), below the 1.9:1 that
-growth of the band alone was to allow. The cells fill 40.3% of the core less the
-macros and keep-outs at the start, short of the planned 52%, because the macro
-rows and channels fix the outline and the band holds 56.9%.
+The outline is then 2,570.88 x 1,379.70 um (1.86:1), below the 1.9:1 that
+growth of the band alone was to allow. The cells fill 42.0% of the core less
+the macros and keep-outs at the start, short of the planned 52%, because the
+macro rows and channels fix the outline.
 
 Pins: detector inputs, ``clk`` and ``rst_n`` on the west edge in the band, the
 test ports on the west edge south of them, results on the east edge in the band,
