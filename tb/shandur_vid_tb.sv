@@ -1165,8 +1165,37 @@ module shandur_vid_tb;
     expect_register(STATUS_ADDRESS, STATUS_RESET, "STATUS after clear");
   endtask
 
+  // Drives one sample that is captured `delay` clk edges after the pclk edge of the first access phase.
+  task automatic sample_beside_access(logic [19:0] line, int delay, output real request_time,
+                                      output real capture_time);
+    wait (apb_psel === 1'b1 && apb_penable === 1'b1);
+    @(posedge pclk);
+    request_time = $realtime;
+    stimulus[0] = line;
+    stim_count = 1;
+    result_count = 0;
+    case_base = edge_count + delay;
+    drive = DRIVE_CASE;
+    wait (edge_count >= case_base);
+    capture_time = $realtime;
+    drive = DRIVE_IDLE;
+  endtask
+
+  // The request rises at the first access phase and crosses a two-flop synchronizer, so the core has
+  // performed the access by the third clk edge after it. Only samples captured later are judged. The
+  // bridge holds a new request until it has seen the last acknowledge fall, so the caller leaves eight
+  // idle pclk cycles ahead of the access.
+  function automatic bit after_access_taken(real request_time, real capture_time);
+    return capture_time - request_time > 3.0 * clk_period + 0.01;
+  endfunction
+
   task automatic test_apb();
     logic [31:0] value;
+    real         request_time;
+    real         capture_time;
+    real         access_end;
+    int          judged;
+    int          in_access;
     logic [31:0] pattern;
     logic [14:0] address;
     logic [14:0] registers [5];
@@ -1332,6 +1361,70 @@ module shandur_vid_tb;
     write_register(CONTROL_ADDRESS, 32'h2);
     expect_register(CONTROL_ADDRESS, 32'h0, "CONTROL after clear with enable 0");
     expect_register(STATUS_ADDRESS, STATUS_RESET, "STATUS after clear with enable 0");
+
+    // a tag-order error swept across a clearing write
+    phase = "clear beside an error";
+    arm_watchdog(phase, 200000.0);
+    write_register(CONTROL_ADDRESS, 32'h1);
+    judged = 0;
+    in_access = 0;
+    for (int delay = 2; delay < 16; delay++) begin
+      repeat (8) @(negedge pclk);
+      fork
+        write_register(CONTROL_ADDRESS, 32'h3);
+        sample_beside_access(sample_line(0, 1'b0, 1'b1, 1'b0), delay, request_time, capture_time);
+      join
+      access_end = apb_done_time;
+      wait_edges(16);
+      read_register(STATUS_ADDRESS, value);
+      if (verbose)
+        $display("NOTE: error captured %0.2f ns after the request, %0.2f ns before the end, STATUS %h",
+                 capture_time - request_time, access_end - capture_time, value);
+      if (after_access_taken(request_time, capture_time)) begin
+        judged++;
+        if (capture_time < access_end) in_access++;
+        if ((value & ERROR_BITS) !== 32'h4)
+          fail($sformatf("STATUS reads %h after an error captured %0.2f ns after the clear was requested",
+                         value, capture_time - request_time));
+      end else if ((value & ERROR_BITS) !== 32'h4 && (value & ERROR_BITS) !== 32'h0) begin
+        fail($sformatf("STATUS reads %h after a tag-order error beside a clear", value));
+      end
+      clear_errors();
+    end
+    $display("NOTE: clear beside an error, %0d attempts judged, %0d inside the access", judged, in_access);
+    if (in_access == 0) fail("no error was captured inside a clearing access after the clear took effect");
+
+    // a view start swept across a VIEW_COUNT read
+    phase = "view count beside a view start";
+    arm_watchdog(phase, 200000.0);
+    judged = 0;
+    in_access = 0;
+    for (int delay = 2; delay < 16; delay++) begin
+      write_register(CONTROL_ADDRESS, 32'h0);
+      write_register(CONTROL_ADDRESS, 32'h1);
+      repeat (8) @(negedge pclk);
+      fork
+        read_register(VIEW_COUNT_ADDRESS, value);
+        sample_beside_access(sample_line(0, 1'b0, 1'b1, 1'b1), delay, request_time, capture_time);
+      join
+      access_end = apb_done_time;
+      if (verbose)
+        $display("NOTE: view start captured %0.2f ns after the request, %0.2f ns before the end, VIEW_COUNT %h",
+                 capture_time - request_time, access_end - capture_time, value);
+      if (after_access_taken(request_time, capture_time)) begin
+        judged++;
+        if (capture_time < access_end) in_access++;
+        if (value !== 32'h0)
+          fail($sformatf("VIEW_COUNT reads %h with the view started %0.2f ns after the read was requested", value,
+                         capture_time - request_time));
+      end else if (value !== 32'h0 && value !== 32'h1) begin
+        fail($sformatf("VIEW_COUNT reads %h beside the start of view 0", value));
+      end
+      wait_edges(16);
+      expect_register(VIEW_COUNT_ADDRESS, 32'h1, "VIEW_COUNT after a view start beside a read");
+    end
+    $display("NOTE: view count beside a view start, %0d attempts judged, %0d inside the access", judged, in_access);
+    if (in_access == 0) fail("no view started inside a VIEW_COUNT read after the read took effect");
   endtask
 
   // Finds a result after which results keep leaving at most 8 edges apart for `span` edges, so that
