@@ -81,15 +81,17 @@ in short, the fix now in the specification, and the test or run that covers it.
      - ``A_CLK`` ungated, within 0.3 ns of the port registers. The gate's own
        input net arrives about 1 ns early, so ``A_CLK`` joins the ungated leaf of
        its port's launch registers after the tree.
-     - ``scripts/clock_report.py`` after the tree: worst 0.283 ns (run t8); read
-       path met at the slow corner
+     - ``scripts/clock_report.py`` after the tree: worst 0.283 ns (run t8).
+       After routing (run t10) two macros miss at the slow corner, by 0.393 and
+       0.384 ns (open)
    * - R11
      - 27,900 of 30,000 cells in a 250 um band, about 0.49 of 0.59 mm2 clear of
        halos. With the tree and repair the band passes 90%.
      - Band about 285 um, channels about 40 um, band at most 65% at placement,
        die grows in height if needed. Trials set the band at 330 um, the
-       south channel at 70 um and the north channel at 50 um.
-     - trial placement: band density 59.2%, no overflow at global route (run t9)
+       south channel at 70 um, the north channel at 50 um and the column
+       gaps at 80 um.
+     - trial placement: band density 58.2%, no overflow at global route (run t10)
    * - S1
      - View 10 arrives one sample short. Both streams still owe channel 255 row
        31 when view 11 starts, so every later result of the scan pairs rows one

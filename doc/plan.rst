@@ -555,7 +555,9 @@ placement and its global route decide the split between band and channels.
 
 The trial placements set these sizes:
 
-- West strip and column gaps of 60 um, to carry the north-south wiring.
+- A west strip of 60 um and column gaps of 80 um, to carry the north-south
+  wiring. With 60 um gaps the nets between the band and the channels were
+  routed far around the stacks, and repair at global route ended in congestion.
 - A band of 330 um. At 285 um the band overflowed at global route (18,857 with
   nine directions).
 - A south channel of 70 um. At 40 um it cannot hold the ports of S1 and S2, so
@@ -567,8 +569,8 @@ The trial placements set these sizes:
   of their wires, routed around the north stack, was 2.1 mm long (-7.3 ns).
 - A target density of 0.65 in the placer, so the band keeps its own logic.
 
-The outline is then 2,570.88 x 1,379.70 um (1.86:1), below the 1.9:1 that
-growth of the band alone was to allow. The cells fill 42.0% of the core less
+The outline is then 2,610.24 x 1,379.70 um (1.89:1), just below the 1.9:1 that
+growth of the band alone was to allow. The cells fill 40.2% of the core less
 the macros and keep-outs at the start, short of the planned 52%, because the
 macro rows and channels fix the outline.
 

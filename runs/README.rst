@@ -91,6 +91,24 @@ figure not read.
      - 0
      - see its record
      - 2,693,016 (78%)
+   * - t9 (north channel 50 um, no repair at global route)
+     - d130124
+     - sign-off
+     - -9.92 (sign-off)
+     - -
+     - -0.35 (sign-off)
+     - 0
+     - 0
+     - -
+   * - t10 (column gaps 80 um)
+     - 15a02f2
+     - sign-off
+     - -2.77 (sign-off)
+     - -110.6
+     - -0.19 (sign-off)
+     - 0
+     - 0
+     - 2,692,189 (78%)
 
 Records:
 
@@ -103,4 +121,7 @@ Records:
   held APB fields
 - ``t6-t8-channels-and-macro-clocks.rst``: coefficient readback, the ring
   ports' channels, macro clocks and repair chains
+- ``t9-north-channel.rst``: the first routed sign-off and the north channel
+- ``t10-wider-gaps.rst``: the routed block of this state
+- ``signoff.csv``: the sign-off record, written by ``signoff run --record``
 - ``eco-estimate.rst``: cells that the ECO revision adds
