@@ -50,12 +50,13 @@ export MAX_ROUTING_LAYER = Metal5
 
 export VID_CORE_MARGIN_X = 18.24
 export VID_CORE_MARGIN_Y = 18.90
-export VID_WEST_STRIP = 60            # 40 in the plan, widened for the north-south wiring
-export VID_COLUMN_GAP = 80            # 30 in the plan, widened for the north-south wiring
-export VID_SOUTH_CHANNEL = 70         # 40 in the plan, widened to hold the ring ports of two macro rows
-export VID_NORTH_CHANNEL = 50         # 40 in the plan, for the APB bus along the channel
-export VID_BAND = 330                 # 285 in the plan, widened to keep the datapath in the band
-export VID_HALO_PINS = 10             # keep-out on a macro's pin edge
+export VID_WEST_STRIP = 40
+export VID_COLUMN_GAP = 45
+export VID_EAST_STRIP = 0
+export VID_SOUTH_CHANNEL = 40
+export VID_NORTH_CHANNEL = 30
+export VID_BAND = 312
+export VID_HALO_PINS = 6              # keep-out on a macro's pin edge
 export VID_HALO_SIDES = 2             # keep-out on its other edges
 
 # PLACEMENT

@@ -34,17 +34,18 @@ module vid_coef_store (
   logic        load_set_issued;
   logic        load_set_reading;
 
-  logic [2:0]  macro_select;               // strobe, the only macro pin with a reset
-  logic        macro_write;
-  logic        macro_read;
-  logic [7:0]  macro_address;
-  logic [13:0] macro_write_data;
-  logic [3:0]  macro_lane;
-  logic [63:0] macro_word;
-  logic [63:0] macro_mask;
+  logic [2:0]        macro_select;         // strobe, the only macro pin with a reset
+  logic [2:0]        macro_write;
+  logic [2:0]        macro_read;
+  logic [2:0][7:0]   macro_address;
+  logic [2:0][13:0]  macro_write_data;
+  logic [2:0][3:0]   macro_lane;
+  logic [2:0][63:0]  macro_word;
+  logic [2:0][63:0]  macro_mask;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] read_data [3];              // bits 16l+15:16l+14 are padding
+  logic [63:0]       read_data [3];         // bits 16l+15:16l+14 are padding
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0][13:0]  apb_lane;              // APB read word, one register a macro
 
   // ARBITRATION
   // A set load always wins and a pending APB access waits for a free edge.
@@ -87,25 +88,31 @@ module vid_coef_store (
   // Address, data and lane mask take no reset and load only when an access
   // is issued. A reset in mid-write clears the strobe alone, so the word is
   // written once as issued or not at all.
+  // Each macro has its own pin registers, which load only for an access to
+  // that macro, so that they stay apart in synthesis and sit at its pins.
   always_ff @(posedge clk) begin
-    if (coef_request) begin
-      macro_address <= coef_request_channel;
-      macro_write <= 1'b0;
-      macro_read <= 1'b1;
-    end else if (apb_issue) begin
-      macro_address <= apb_channel;
-      macro_write <= apb_write;
-      macro_read <= ~apb_write;
-      macro_write_data <= apb_write_data;
-      macro_lane <= 4'b0001 << apb_index[1:0];
+    for (int macro = 0; macro < 3; macro++) begin
+      if (coef_request) begin
+        macro_address[macro] <= coef_request_channel;
+        macro_write[macro] <= 1'b0;
+        macro_read[macro] <= 1'b1;
+      end else if (apb_issue && apb_index[3:2] == 2'(macro)) begin
+        macro_address[macro] <= apb_channel;
+        macro_write[macro] <= apb_write;
+        macro_read[macro] <= ~apb_write;
+        macro_write_data[macro] <= apb_write_data;
+        macro_lane[macro] <= 4'b0001 << apb_index[1:0];
+      end
     end
   end
 
   // Padding bits of a lane are written as zero.
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      macro_word[16 * lane +: 16] = {2'b00, macro_write_data};
-      macro_mask[16 * lane +: 16] = {16{macro_lane[lane]}};
+    for (int macro = 0; macro < 3; macro++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        macro_word[macro][16 * lane +: 16] = {2'b00, macro_write_data[macro]};
+        macro_mask[macro][16 * lane +: 16] = {16{macro_lane[macro][lane]}};
+      end
     end
   end
 
@@ -114,11 +121,11 @@ module vid_coef_store (
     .clk        (clk),
     .scan_en    (scan_en),
     .select     (macro_select[0]),
-    .write      (macro_write),
-    .read       (macro_read),
-    .address    (macro_address),
-    .write_data (macro_word),
-    .write_mask (macro_mask),
+    .write      (macro_write[0]),
+    .read       (macro_read[0]),
+    .address    (macro_address[0]),
+    .write_data (macro_word[0]),
+    .write_mask (macro_mask[0]),
     .read_data  (read_data[0])
   );
 
@@ -126,11 +133,11 @@ module vid_coef_store (
     .clk        (clk),
     .scan_en    (scan_en),
     .select     (macro_select[1]),
-    .write      (macro_write),
-    .read       (macro_read),
-    .address    (macro_address),
-    .write_data (macro_word),
-    .write_mask (macro_mask),
+    .write      (macro_write[1]),
+    .read       (macro_read[1]),
+    .address    (macro_address[1]),
+    .write_data (macro_word[1]),
+    .write_mask (macro_mask[1]),
     .read_data  (read_data[1])
   );
 
@@ -138,18 +145,15 @@ module vid_coef_store (
     .clk        (clk),
     .scan_en    (scan_en),
     .select     (macro_select[2]),
-    .write      (macro_write),
-    .read       (macro_read),
-    .address    (macro_address),
-    .write_data (macro_word),
-    .write_mask (macro_mask),
+    .write      (macro_write[2]),
+    .read       (macro_read[2]),
+    .address    (macro_address[2]),
+    .write_data (macro_word[2]),
+    .write_mask (macro_mask[2]),
     .read_data  (read_data[2])
   );
 
   // SET LOAD REGISTER
-  // An APB read also passes through this register, next to the macros, because the
-  // macros' clock-to-output leaves no room for the lane select across the die.
-  // The datapath takes it only with coef_load.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_load <= 1'b0;
@@ -161,7 +165,7 @@ module vid_coef_store (
         coef_load_set <= load_set_reading;
       end
 
-      if (load_reading || apb_reading) begin
+      if (load_reading) begin
         for (int macro = 0; macro < 3; macro++) begin
           for (int lane = 0; lane < 4; lane++) begin
             coef_load_data[COEF_BITS * (4 * macro + lane) +: COEF_BITS] <= read_data[macro][16 * lane +: COEF_BITS];
@@ -171,9 +175,25 @@ module vid_coef_store (
     end
   end
 
+  // APB READ REGISTERS
+  // An APB read takes its lane into a register beside the macro, because the macros'
+  // clock-to-output leaves no room for the select across the die. The set load
+  // register then feeds the datapath alone.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apb_lane <= '0;
+    end else begin
+      for (int macro = 0; macro < 3; macro++) begin
+        if (apb_reading && apb_index[3:2] == 2'(macro)) begin
+          apb_lane[macro] <= read_data[macro][16 * apb_index[1:0] +: COEF_BITS];
+        end
+      end
+    end
+  end
+
   // APB RESPONSE
-  // The index is still held by the bridge, so it selects the coefficient directly.
+  // The index is still held by the bridge, so it selects the macro's register directly.
   assign apb_done = (apb_issued & apb_write) | apb_captured;
-  assign apb_read_data = coef_load_data[COEF_BITS * apb_index +: COEF_BITS];
+  assign apb_read_data = apb_lane[apb_index[3:2]];
 
 endmodule

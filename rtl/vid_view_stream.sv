@@ -96,7 +96,7 @@ module vid_view_stream #(
   logic [1:0]            stage_bank;
   logic [1:0]            stage_group;
   logic [1:0]            exit_bank;
-  logic [1:0]            exit_group;
+  logic [2:0][1:0]       exit_group;      // one a column, beside its exit register
   logic [1:0]            band_bank;
   logic [2:0][15:0]      column_exit;
 
@@ -105,7 +105,7 @@ module vid_view_stream #(
       stage_bank <= 2'd0;
       stage_group <= 2'd0;
       exit_bank <= 2'd0;
-      exit_group <= 2'd0;
+      exit_group <= '0;
       band_bank <= 2'd0;
       column_exit <= '0;
     end else begin
@@ -115,13 +115,18 @@ module vid_view_stream #(
       end
       if (issued[2]) begin
         exit_bank <= stage_bank;
-        exit_group <= stage_group;
       end
       if (issued[3]) begin
         band_bank <= exit_bank;
       end
+
+      // A column's group select loads only for a word from that column, so the
+      // three copies stay apart in synthesis and each sits at its own exit.
       for (int b = 0; b < 3; b++) begin
-        column_exit[b] <= lane_data[b][exit_group];
+        if (issued[2] && stage_bank == 2'(b)) begin
+          exit_group[b] <= stage_group;
+        end
+        column_exit[b] <= lane_data[b][exit_group[b]];
       end
     end
   end

@@ -149,8 +149,9 @@ def check_rows(block, settings, slots, report, dbu):
         for left, right in zip(columns, columns[1:]):
             if not near(right[0] - left[2], float(settings["VID_COLUMN_GAP"]), site_width):
                 problems.append(f"column gap is {um(right[0] - left[2]):.2f} um")
-        if not columns[2][2] <= core[2] < columns[2][2] + site_width:
-            problems.append("bank 2 does not end on the east core edge")
+        east = float(settings.get("VID_EAST_STRIP", 0))
+        if not near(core[2] - columns[2][2], east, site_width):
+            problems.append(f"east strip is {um(core[2] - columns[2][2]):.2f} um, planned {east}")
     die = box_of(block.getDieArea())
     ratio = (die[2] - die[0]) / (die[3] - die[1])
     if not 1.8 <= ratio <= 2.2:
@@ -212,12 +213,10 @@ def check_density(block, bbox, boxes, settings, report, target, tolerance, band_
     utilization, placed = 100.0 * start_area / free, 100.0 * placed_area / free
     print(f"utilization {utilization:.1f}% at the start, {placed:.1f}% placed ({start_area / 1e12:.4f} and "
           f"{placed_area / 1e12:.4f} mm2 of cells in {free / 1e12:.4f} mm2 of core less macros and keep-outs)")
-    problems = [f"{utilization:.1f}% at the start"] if utilization > target + tolerance else []
-    if utilization < target - tolerance:
-        print(f"note: the start is {target - utilization:.1f} points under the target, so the core has room to spare")
+    problems = [f"{utilization:.1f}% at the start"] if abs(utilization - target) > tolerance else []
     if settings.get("REMOVE_ABC_BUFFERS") != "1":
         problems.append("REMOVE_ABC_BUFFERS is not 1, so buffers cannot tell the start from repair")
-    report.check("utilization", problems, f"{utilization:.1f}% at the start, at most {tolerance:g} points over {target:g}%")
+    report.check("utilization", problems, f"{utilization:.1f}% at the start, within {tolerance:g} points of {target:g}%")
 
     bottom = max(bbox[("coef", column)][3] for column in range(3))
     top = min(bbox[("N2", column)][1] for column in range(3))
@@ -347,7 +346,12 @@ def check_scan(block, settings, report):
     plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("sg13g2_sdf")]
     report.check("scan flops", plain, f"all {len(flops)} registers are scan flops")
 
-    problems, on_chain = [], {}
+    tops = sorted({inst.getBBox().yMax() for inst in block.getInsts() if inst.getMaster().isBlock()})
+
+    def zone(inst):
+        return sum(1 for top in tops if inst.getLocation()[1] >= top)
+
+    problems, on_chain, crossings = [], {}, 0
     enables, pending = set(), [block.findBTerm("scan_en").getNet()]
     while pending:
         net = pending.pop()
@@ -377,6 +381,10 @@ def check_scan(block, settings, report):
                 break
             on_chain[load.getName()] = index
             length += 1
+            if last is not None and zone(load) != zone(last):
+                crossings += 1
+                if zone(load) < zone(last):
+                    problems.append(f"chain {index} turns back across a macro stack at {load.getName()}")
             last = load
             root = clock_root(load.findITerm("CLK"))
             if root != clock:
@@ -389,7 +397,8 @@ def check_scan(block, settings, report):
         print(f"chain {index} ({clock}): {length} registers")
     missing = [inst.getName() for inst in flops if inst.getName() not in on_chain]
     problems += [f"{name} is on no chain" for name in missing]
-    report.check("scan chains", problems, f"{chains} chains hold all {len(on_chain)} registers, one clock each")
+    report.check("scan chains", problems, f"{chains} chains hold all {len(on_chain)} registers, one clock each, "
+                 f"{crossings} links across a macro stack")
 
 
 def main():
@@ -400,7 +409,7 @@ def main():
     parser.add_argument("database")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--utilization", type=float, default=52.0, help="target in percent")
-    parser.add_argument("--tolerance", type=float, default=3.0, help="points allowed over the target")
+    parser.add_argument("--tolerance", type=float, default=3.0, help="points allowed on either side of the target")
     parser.add_argument("--band", type=float, default=65.0, help="highest band density in percent")
     parser.add_argument("--listed", type=int, default=5, help="problems printed for each failed check")
     args = parser.parse_args()

@@ -61,6 +61,10 @@ set openings [list [list 0 $::floorplan(column0)]]
 for {set column 1} {$column < 3} {incr column} {
   lappend openings [list [expr {$::floorplan(column[expr {$column - 1}]) + $view_width + $side_keepout}] $::floorplan(column$column)]
 }
+set east_edge [expr {$::floorplan(column2) + $view_width + $side_keepout}]
+if {$::env(VID_EAST_STRIP) > 0} {
+  lappend openings [list $east_edge [expr {$east_edge + $::env(VID_EAST_STRIP)}]]
+}
 foreach stack $stacks {
   lassign $stack bottom top
   foreach opening $openings {

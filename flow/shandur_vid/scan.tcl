@@ -47,25 +47,46 @@ foreach inst $scan_flops {
   }
 }
 
-# Each stripe runs east along its lower half and back west along its upper half, so a chain
-# starts and ends near its ports on the west edge.
+# ZONES
+# The macro stacks split the core into the south channel, the band and the north channel. A
+# chain link across a stack is routed through a column gap, so the chains order their flops
+# zone by zone and cross each stack at most once.
+set stack_tops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend stack_tops [[$inst getBBox] yMax] }
+}
+set stack_tops [lsort -integer -unique $stack_tops]
+proc zone_of {inst} {
+  set y [lindex [$inst getLocation] 1]
+  set zone 0
+  foreach top $::scan_stack_tops {
+    if {$y >= $top} { incr zone }
+  }
+  return $zone
+}
+set ::scan_stack_tops $stack_tops
+
+# Each stripe runs east along its lower half and back west along its upper half within each
+# zone, so a chain starts and ends near its ports on the west edge.
 set chains {}
 foreach {clock count} $domains {
   set members {}
   foreach inst $scan_flops {
-    if {$domain_of($inst) eq $clock} { lappend members [list $inst [$inst getLocation]] }
+    if {$domain_of($inst) eq $clock} { lappend members [list $inst [$inst getLocation] [zone_of $inst]] }
   }
-  set members [lsort -integer -index {1 1} $members]
+  set members [lsort -integer -index 2 [lsort -integer -index {1 1} $members]]
   set total [llength $members]
   for {set stripe 0} {$stripe < $count} {incr stripe} {
     set first [expr {$stripe * $total / $count}]
     set last [expr {($stripe + 1) * $total / $count - 1}]
-    set part [lrange $members $first $last]
-    set middle [expr {[llength $part] / 2}]
-    set lower [lsort -integer -index {1 0} [lrange $part 0 [expr {$middle - 1}]]]
-    set upper [lsort -integer -decreasing -index {1 0} [lrange $part $middle end]]
     set chain {}
-    foreach member [concat $lower $upper] { lappend chain [lindex $member 0] }
+    foreach zone [lsort -integer -unique [lmap member [lrange $members $first $last] {lindex $member 2}]] {
+      set part [lsearch -all -inline -integer -index 2 [lrange $members $first $last] $zone]
+      set middle [expr {[llength $part] / 2}]
+      set lower [lsort -integer -index {1 0} [lrange $part 0 [expr {$middle - 1}]]]
+      set upper [lsort -integer -decreasing -index {1 0} [lrange $part $middle end]]
+      foreach member [concat $lower $upper] { lappend chain [lindex $member 0] }
+    }
     lappend chains $chain
   }
 }

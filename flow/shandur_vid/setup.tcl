@@ -44,7 +44,7 @@ set ::floorplan(column0) [snap $strip $site_width]
 for {set bank 1} {$bank < 3} {incr bank} {
   set ::floorplan(column$bank) [snap [expr {$::floorplan(column[expr {$bank - 1}]) + $view_width + $gap}] $site_width]
 }
-set core_width [snap [expr {$::floorplan(column2) + $view_width}] $site_width]
+set core_width [snap [expr {$::floorplan(column2) + $view_width + $::env(VID_EAST_STRIP)}] $site_width]
 
 # DIE AND CORE
 set margin_x $::env(VID_CORE_MARGIN_X)
