@@ -371,6 +371,10 @@ bit-interleaved: sample bit ``i`` of lane ``k`` is word bit ``4 * i + k``.
   3), and at each view change the v-1 stream starts channel 0 of the bank that
   the centre stream is finishing.
 - A stream requests a word only after every sample of it has been written.
+- At a restart a stream drops the words still on their way from the ring, since
+  its request history is cleared with the buffer, and it sends no request in
+  the restart edge or the edge before it. The first write of the new scan
+  (bank 0, macro 0) then never meets an old request on that macro.
 - Each column carries two 16-bit read buses, one for each stream, registered at
   the column exit and again in the datapath band.
 
@@ -412,11 +416,15 @@ its first result enters S7 and after the first result of channel ``c - 1`` has
 done so, since 32 samples lie between them. A
 datapath read has priority over an APB access to the same macros, which waits.
 
-An APB read of a coefficient also passes through the next-set load register,
-which lies beside the macros, and is selected by the held index one edge later.
-The decomposition takes that register only on a set load. The direct select from
-``A_DOUT`` into the response register crossed the die after the macro's 5.4 ns
-clock-to-output and missed the period by 1.6 ns.
+Each coefficient macro has its own pin registers, which load only for an access
+to that macro, and its own 14-bit APB read register beside it. An APB read takes
+the addressed lane into that register, and the held index selects among the
+three registers one edge later. The direct select from ``A_DOUT`` into the
+response register crossed the die after the macro's 5.4 ns clock-to-output and
+missed the period by 1.6 ns. Run t10 read back through the next-set load
+register instead, whose bits then drove 660 fF against a limit of 300 fF, and
+one set of pin registers for all three macros left ``u_coef2`` 0.39 ns from its
+port registers.
 
 Clocks and resets
 -----------------
@@ -502,15 +510,17 @@ Scan
 
 Full scan replaces every flop with a scan flop. Nine chains are stitched by placement: chains 0 to 7 on ``clk``
 and chain 8 on ``pclk``, so no chain mixes domains and no lockup latch is
-needed. No chain ends on a synchronizer's first stage. Scan shift runs at 25 MHz
-with ``scan_en`` and ``test_mode`` high.
+needed. No chain ends on a synchronizer's first stage. A chain takes its flops
+zone by zone (south channel, band, north channel) and crosses each macro stack
+at most once, since a link across a stack is routed through a column gap. Scan
+shift runs at 25 MHz with ``scan_en`` and ``test_mode`` high.
 
 Floorplan
 ---------
 
 The outline is a rectangle of about 2:1, long along west-east. The twelve view
 macros stand in three columns of 784.48 um, one column per bank, with a strip of
-about 40 um at the west and gaps of about 30 um between columns. Only Metal5
+40 um at the west and gaps of 45 um between columns. Only Metal5
 crosses a macro, west to east, so north-south wiring uses the strip and the
 gaps. From north to south:
 
@@ -520,7 +530,7 @@ gaps. From north to south:
    * - Band
      - Content
      - Orientation
-   * - north channel, about 40 um
+   * - north channel, 30 um
      - APB pins, bridge and registers, ports of row N1
      -
    * - N1
@@ -529,7 +539,7 @@ gaps. From north to south:
    * - N2
      - view macros, group 1, back to back with N1
      - R0, pins south
-   * - datapath band, about 285 um
+   * - datapath band, 312 um
      - ingress (west), windows, cost array, tracker, motion, decomposition,
        output register (east); ports of N2 and of the coefficient row
      -
@@ -539,40 +549,46 @@ gaps. From north to south:
    * - S2
      - view macros, group 2, back to back with the coefficient row
      - R0, pins south
-   * - south channel, about 40 um
+   * - south channel, 40 um
      - ports of S2 and S1
      -
    * - S1
      - view macros, group 3, on the south core edge
      - MX, pins north
 
-The height is 40 + 2 x 191.34 + 285 + 118.78 + 191.34 + 40 + 191.34 um plus the
-core margins, about 1,290 um, and the width 40 + 3 x 784.48 + 2 x 30 um plus the
-margins, about 2,490 um. The standard cells after scan insertion are planned to
-fill 52% of the core less the macro footprints and their keep-outs, and the band
-at most 65% at placement, since the tree and repair add 15 to 20%. The trial
-placement and its global route decide the split between band and channels.
+The outline follows from the rows and from what must cross the stacks. Only
+Metal5 crosses a macro, so every net between the band and a channel runs north
+or south through the west strip or a column gap. The ports of a channel's macros
+face it, so each stack is crossed by the read buses of its channel's ports (16
+bits a port), the write and request buses into them (about 60 bits a column)
+and a few control nets. At placement that is about 160 nets across the north
+stack and 220 across the south stack. Before the chains were ordered zone by
+zone, scan stitching by position alone added about 230 more, which is why run
+t10 needed 80 um gaps. Now each chain crosses a stack at most once (4 links in
+all).
 
-The trial placements set these sizes:
+We size each opening from a placement and its global route (runs f1 to f3 and
+t11 in runs/):
 
-- A west strip of 60 um and column gaps of 80 um, to carry the north-south
-  wiring. With 60 um gaps the nets between the band and the channels were
-  routed far around the stacks, and repair at global route ended in congestion.
-- A band of 330 um. At 285 um the band overflowed at global route (18,857 with
-  nine directions).
-- A south channel of 70 um. At 40 um it cannot hold the ports of S1 and S2, so
-  the placer pushed their lane selects into the north channel, and their wires
-  crossed the north stack (6,262 overflow) and missed the read path by 1.09 ns.
-- A north channel of 50 um. At 40 um the APB bus and bridge overflowed it at the
-  gap west of the middle column (112 after the router's last pass). At 60 and
-  70 um the placer moved motion-blend registers from the band into it, and one
-  of their wires, routed around the north stack, was 2.1 mm long (-7.3 ns).
+- A west strip of 40 um and column gaps of 45 um, with bank 2 on the east core
+  edge. At 35 um gaps with a 30 um strip on both sides the route overflowed at
+  the macro edges (83), and at 30 um gaps with 25 um strips it overflowed 288
+  times and the placed slack fell by 3 ns. At 45 um gaps the overflow was 3.
+- A band of 312 um. It holds 0.478 mm2 of cells at placement, 63.7% of its
+  area clear of keep-outs, against the 65% limit that leaves room for the tree
+  and repair.
+- A south channel of 40 um. It holds the ports of S1 and S2 (0.04 mm2) in the
+  28 um left between their keep-outs.
+- A north channel of 30 um. It holds the ports of N1, the APB bridge and the
+  registers (0.025 mm2) in 24 um.
+- A keep-out of 6 um on a macro's pin edge and 2 um on its sides. The pins lie
+  on Metal2 along the bottom edge, and 6 um leaves their access free of cells.
+  The global route showed no overflow at the pin edges.
 - A target density of 0.65 in the placer, so the band keeps its own logic.
 
-The outline is then 2,610.24 x 1,379.70 um (1.89:1), just below the 1.9:1 that
-growth of the band alone was to allow. The cells fill 40.2% of the core less
-the macros and keep-outs at the start, short of the planned 52%, because the
-macro rows and channels fix the outline.
+The outline is then 2,521.44 x 1,311.66 um (3.31 mm2, 1.92:1). The cells fill
+51.0% of the core less the macros and keep-outs at the start, against the
+planned 52%.
 
 Pins: detector inputs, ``clk`` and ``rst_n`` on the west edge in the band, the
 test ports on the west edge south of them, results on the east edge in the band,

@@ -60,9 +60,19 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[8]}]
 
 # RESETS
 # Both resets assert asynchronously and are released through a two-flop synchronizer, so
-# their ports are bounded by one core period and have no hold check.
-set_max_delay 8.620 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# their paths into the synchronizers are bounded by one core period and have no removal
+# check. In functional mode the bounds name those four flops alone. The flow leaves
+# test_mode free, so there the resets also reach every register through the bypass, a
+# path of shift mode, where both resets are held inactive.
+set reset_ports [get_ports {rst_n presetn}]
+if {[info exists ::scan_free]} {
+  set_max_delay 8.620 -ignore_clock_latency -from $reset_ports
+  set_false_path -hold -from $reset_ports
+} else {
+  set reset_synchronizers [get_cells {u_control.u_core_reset.*_stage* u_control.u_apb_reset.*_stage*}]
+  set_max_delay 8.620 -ignore_clock_latency -from $reset_ports -to $reset_synchronizers
+  set_false_path -hold -from $reset_ports -to $reset_synchronizers
+}
 
 # APB CROSSINGS
 # The request and acknowledge pass two-flop synchronizers, and the held address, data,

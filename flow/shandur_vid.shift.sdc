@@ -54,11 +54,10 @@ set_output_delay {*}$apb_outside -max 10.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[8]}]
 
 # RESETS
-# With test_mode high both resets reach the registers directly, and they stay inactive
-# while the chains shift. Their ports are bounded by a quarter of the shift period and have
-# no hold check.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# With test_mode high both resets reach every register directly. The test program holds
+# them inactive while the chains shift and changes them only with both clocks stopped, so
+# they are constants here rather than exceptions.
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # CROSSINGS
 # No chain mixes the clocks, and the functional crossings keep the bound of functional mode.

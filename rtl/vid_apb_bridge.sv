@@ -85,6 +85,14 @@ module vid_apb_bridge (
     end
   end
 
+  // HELD RESPONSE CHECKS
+  // The response crosses under the same two-period bound: it holds while the acknowledge
+  // stands, and the bridge takes it only if the acknowledge was up two edges before.
+  response_held: assert property (@(posedge pclk) disable iff (!presetn)
+    (request && acknowledge && $past(acknowledge)) |-> $stable({response_error, response_read_data}));
+  response_settled: assert property (@(posedge pclk) disable iff (!presetn)
+    (request && core_running && acknowledge_sync) |-> $past(acknowledge, 2));
+
   // HELD FIELDS
   // No reset, so a presetn in mid-request never changes what the core sees.
   always_ff @(posedge pclk) begin

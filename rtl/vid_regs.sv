@@ -173,6 +173,15 @@ module vid_regs (
     end
   end
 
+  // HELD FIELD CHECKS
+  // The constraints bound the held fields by two core periods and cut their hold check.
+  // Both rest on these: the fields hold while a request stands unanswered, and the core
+  // takes them only if the request was up two edges before.
+  held_fields: assert property (@(posedge clk) disable iff (!core_ready)
+    (request && $past(request) && !$past(acknowledge)) |-> $stable({request_write, request_address, request_write_data}));
+  fields_settled: assert property (@(posedge clk) disable iff (!core_ready)
+    request_start |-> $past(request, 2));
+
   // HELD RESPONSE
   // No reset, because pclk may sample these while rst_n is falling.
   always_ff @(posedge clk) begin

@@ -13,9 +13,9 @@ SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"
 PIN_GROUPS = [
     ("detector", "west", ["clk", "rst_n", "det_*"]),
+    ("apb", "north", ["pclk", "presetn", "apb_*", r"scan_in\[8\]", r"scan_out\[8\]"]),
     ("test", "west", ["test_mode", "scan_en", "scan_in*", "scan_out*"]),
     ("result", "east", ["res_*"]),
-    ("apb", "north", ["pclk", "presetn", "apb_*"]),
 ]
 PASS_THROUGH = ("sg13g2_buf_", "sg13g2_dlygate")
 

@@ -85,12 +85,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets assert asynchronously and are released through vid_reset_sync in their own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode bypasses both reset synchronizers, and the resets stay inactive while the chains shift"
-
 # STRUCTURE
 [[allow]]
 what = "constant_output"

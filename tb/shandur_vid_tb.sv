@@ -30,6 +30,7 @@ module shandur_vid_tb;
   localparam int APB_TIMEOUT = 64;
   localparam real PCLK_PERIOD = 20.0;
   localparam real RESET_MIN = 80.0;
+  localparam real RESET_SHORT = 20.0;   // core_ready stays low for more than a pclk period
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam real NEVER_TIME = 1.0e18;
 
@@ -920,6 +921,22 @@ module shandur_vid_tb;
       expect_register(TRACK_ADDRESS, write_failed ? TRACK_RESET : 32'h80 + 32'(step),
                       $sformatf("TRACK after write %0d across the release", step));
       write_register(TRACK_ADDRESS, TRACK_RESET);
+    end
+
+    // A TRACK write cut by a short rst_n that falls after the request rose. The bridge still sees the core
+    // reset, but the request can now outlast it, and the core must ignore it after the release.
+    arm_watchdog("TRACK writes under a short rst_n", 200000.0);
+    for (int step = 0; step < 24; step++) begin
+      repeat (4) @(negedge pclk);
+      schedule_reset(1.5 * PCLK_PERIOD + 0.5 + real'(pick(40000)) / 1000.0, RESET_SHORT + real'(pick(10000)) / 1000.0,
+                     1'b1, 1'b0);
+      apb_access(1'b1, TRACK_ADDRESS, 32'hC0 + 32'(step));
+      if (apb_lost) fail("TRACK write got no response");
+      wait (pulse_done);
+      check_core_reset_response($sformatf("TRACK write %0d under a short rst_n", step));
+      @(negedge pclk);
+      wait_core_ready();
+      expect_register(TRACK_ADDRESS, TRACK_RESET, $sformatf("TRACK after a short rst_n in write %0d", step));
     end
 
     check_all_coefficients("after the interrupted writes");

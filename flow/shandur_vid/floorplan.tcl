@@ -77,6 +77,7 @@ foreach stack $stacks {
 # PINS
 # Detector inputs, clk and rst_n sit in the upper part of the band on the west edge, the
 # test ports below them, results in the band on the east edge and APB over the middle column.
+# The pclk chain lies in the north channel, so its scan ports join APB there.
 set band_bottom [expr {$core_y + $::floorplan(band_bottom) + $pin_keepout}]
 set band_top [expr {$core_y + $::floorplan(band_top) - $pin_keepout}]
 set band_middle [expr {($band_bottom + $band_top) / 2}]
@@ -85,9 +86,9 @@ set apb_right [expr {$apb_left + $view_width}]
 
 set groups {
   detector {clk rst_n det_*}
+  apb {pclk presetn apb_* scan_in\[8\] scan_out\[8\]}
   test {test_mode scan_en scan_in* scan_out*}
   result {res_*}
-  apb {pclk presetn apb_*}
 }
 set regions [list \
   detector [format "left:%.2f-%.2f" $band_middle $band_top] \
