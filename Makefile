@@ -28,8 +28,22 @@ constraints := $(wildcard flow/*.sdc)
 synth floorplan place cts grt route: stamps
 	$(orfs) $@
 
-final: stamps
-	$(orfs) finish
+# ROUTE REPAIR
+# Repair runs on the routed database in a variant of its own, which the flow then fills,
+# finishes and streams. The base variant keeps the flow's own routing.
+base_results := $(FLOW_DIR)/results/ihp-sg13g2/shandur_vid/base
+repaired_results := $(FLOW_DIR)/results/ihp-sg13g2/shandur_vid/repaired
+
+$(repaired_results)/5_2_route.odb: $(base_results)/5_2_route.odb $(FLOW_DIR)/stamps/repair
+	rm -rf $(repaired_results) && mkdir -p $(repaired_results)
+	cp $(base_results)/5_2_route.odb $(base_results)/5_1_grt.sdc $(repaired_results)/
+	$(orfs) FLOW_VARIANT=repaired run RUN_SCRIPT=$(CURDIR)/$(library)/route_repair.tcl \
+		RUN_LOG_NAME_STEM=5_2_route_repair
+	cp $(repaired_results)/5_2_route_repair.odb $@
+
+final: route
+	$(MAKE) --no-print-directory $(repaired_results)/5_2_route.odb
+	$(orfs) FLOW_VARIANT=repaired do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # STAMPS
 # build may be a link whose target is gone on a fresh machine, so make its target first.
@@ -39,10 +53,11 @@ stamps:
 	@$(PYTHON) scripts/flow_stamps.py flow/config.mk $(FLOW_DIR)/stamps \
 		synth=DESIGN,MACROS,CORNERS,CELLS,SYNTHESIS,'STAGE STAMPS' $(DESIGN_JSON) $(rtl) $(constraints) \
 		floorplan=FLOORPLAN $(addprefix $(library)/,setup.tcl scan.tcl floorplan.tcl pdn.tcl tracks.tcl route.tcl) \
-		place=PLACEMENT $(addprefix $(library)/,setup.tcl scan.tcl) \
+		place=PLACEMENT $(addprefix $(library)/,setup.tcl scan.tcl ports.tcl) \
 		cts='CLOCK TREE' $(addprefix $(library)/,macro_clock.tcl clock.tcl repair.tcl) $(constraints) \
 		route=ROUTING $(library)/route.tcl \
 		detail= $(library)/route.tcl \
+		repair= $(addprefix $(library)/,route.tcl route_repair.tcl eco_route.tcl) \
 		final=GDS
 
 # CI

@@ -122,3 +122,83 @@ in short, the fix now in the specification, and the test or run that covers it.
        ``apb_pslverr`` and has taken effect once or not at all. "No effect"
        stays for accesses that start during the reset.
      - bench run ``reset_core``
+
+Floorplan of the 3.34 mm2 outline
+---------------------------------
+
+The outline was redesigned to the 3.34 mm2 goal (specification, Floorplan) and
+reviewed again, with only the requirements and the specification, by working
+cases through it: nets across each stack against the vertical tracks, the rows
+of each channel, the read round trip, clock leaves and the ECO's places. The
+cases that passed were the tracks per opening (158 usable vertical tracks in the
+strip and 177 in each gap, against about 92 south and 76 north nets per column),
+Metal1 to Metal4 blocked over the macros, the prefetch depth (10 samples needed
+for the 6-edge trip, 12 held), the channel-to-band wire (0.07 to 0.2 ns), the
+lane register read (1.16 ns of slack), the latency (12 edges) and the outline
+(3.31 mm2, 1.92:1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - With ``A_CLK`` on its port registers' leaf, an SRAM data pin needs
+       0.37 ns of hold at the fast corner against 0.20 to 0.22 ns of
+       clock-to-output, about -0.22 ns at each pin, and no delay cells are
+       budgeted (serious).
+     - Kept: R10 holds ``A_CLK`` within 0.3 ns of its port registers. The
+       delay cells sit at the macro pins and are counted in each run.
+     - hold buffer count at the macro pins after the tree (runs/)
+   * - F2
+     - A 40 um south channel has only six whole rows between its keep-outs,
+       0.056 mm2 for 0.040 mm2 of port cells (71%) (serious).
+     - No change: with the stacks on the row grid the channel keeps seven whole
+       rows (0.066 mm2, 59% at placement). A 44 um channel was tried and moved
+       the stacks above it off the routing grid (run t12, 2,601 overflows).
+     - runs t12 and t14, channel density at placement
+   * - F3
+     - A 30 um north channel has five whole rows, 0.047 mm2 for about
+       0.032 mm2 of N1 ports, bridge and registers (69%) (serious).
+     - No change to the height: seven whole rows remain (0.066 mm2, 43% at
+       placement). The pclk chain's scan ports move to the north edge.
+     - run t14, channel density at placement
+   * - F4
+     - At 63.7% the band has almost no room left under 65% for the tree,
+       repair and the ECO's flops (serious).
+     - Kept: the 65% rule is for placement and already allows 15 to 20% for the
+       tree and repair. The ECO's places are counted after the tree (R9).
+     - R9 count after the tree; band density of each run
+   * - F5
+     - At a restart, words already requested would land in the emptied buffer,
+       and a request in the restart edge could meet the first write on macro 0
+       (serious).
+     - Not a fault of the RTL: the request history is cleared with the buffer,
+       so those words are dropped, and no request leaves in the restart edge or
+       the one before. The specification now says so.
+     - bench runs ``malformed`` and ``rescan``
+   * - F6
+     - A leaf of seven sinks with ``A_CLK`` joined after the tree has eight.
+     - Eight is the Liberty limit, so the join stays within it.
+     - sign-off fanout check
+   * - F7
+     - The pclk chain lies in the north channel with its ports on the west
+       edge, so it crosses the north stack twice.
+     - ``scan_in[8]`` and ``scan_out[8]`` move to the north edge with APB.
+       Flop-to-flop links cross each stack at most once; a chain that serves a
+       channel crosses its stack once more through its port link.
+     - ``scripts/check_floorplan.py`` (pin sides, scan chains)
+   * - F8
+     - The stated crossings (160 north, 220 south) leave out configuration and
+       coefficient-access nets (about 310 and 276 counted from the specification).
+     - The specification gives the counts from the placed database.
+     - run t14 placement
+   * - F9
+     - The stated band heights do not add up to the outline, and 51.0% does not
+       follow from 0.543 mm2 of cells.
+     - The specification counts row snapping and the core margins, and takes
+       the start utilization from the cells without repair buffers.
+     - ``scripts/check_floorplan.py``

@@ -561,34 +561,42 @@ Metal5 crosses a macro, so every net between the band and a channel runs north
 or south through the west strip or a column gap. The ports of a channel's macros
 face it, so each stack is crossed by the read buses of its channel's ports (16
 bits a port), the write and request buses into them (about 60 bits a column)
-and a few control nets. At placement that is about 160 nets across the north
-stack and 220 across the south stack. Before the chains were ordered zone by
-zone, scan stitching by position alone added about 230 more, which is why run
-t10 needed 80 um gaps. Now each chain crosses a stack at most once (4 links in
-all).
+the APB bridge's held fields and the configuration, and a few control nets. In
+the placed database of run t14 that is 164 nets across the north stack and 156
+across the south stack, besides 83 nets of the reset, scan enable, test mode and
+their buffer trees that cross both. Before the chains were ordered zone by zone, scan stitching by
+position alone added about 230 more, which is why run t10 needed 80 um gaps. Now
+flop-to-flop links cross a stack 3 times in all.
 
 We size each opening from a placement and its global route (runs f1 to f3 and
-t11 in runs/):
+t11 to t14 in runs/):
 
 - A west strip of 40 um and column gaps of 45 um, with bank 2 on the east core
   edge. At 35 um gaps with a 30 um strip on both sides the route overflowed at
   the macro edges (83), and at 30 um gaps with 25 um strips it overflowed 288
   times and the placed slack fell by 3 ns. At 45 um gaps the overflow was 3.
-- A band of 312 um. It holds 0.478 mm2 of cells at placement, 63.7% of its
-  area clear of keep-outs, against the 65% limit that leaves room for the tree
-  and repair.
-- A south channel of 40 um. It holds the ports of S1 and S2 (0.04 mm2) in the
-  28 um left between their keep-outs.
+- A band of 312 um. It holds 0.481 mm2 of cells at placement, 64.0% of its
+  area clear of keep-outs (run t14), against the 65% limit that leaves room for
+  the tree and repair.
+- A south channel of 40 um. It holds the ports of S1 and S2 (0.039 mm2) in the
+  seven whole rows between their keep-outs (0.066 mm2, 59%).
 - A north channel of 30 um. It holds the ports of N1, the APB bridge and the
-  registers (0.025 mm2) in 24 um.
+  registers (0.028 mm2) in seven whole rows (0.066 mm2, 43%).
+- Stack edges placed against the 7.2 um cells of global route. A view macro's
+  pin edge must leave most of its routing cell free: with the channels at 44
+  and 34 um (run t12) every stack above S1 moved up one row, the N2 pin edge
+  fell 2.34 um into its cell instead of 5.76 um, and global route overflowed
+  2,601 times over the north stack against 67.
 - A keep-out of 6 um on a macro's pin edge and 2 um on its sides. The pins lie
   on Metal2 along the bottom edge, and 6 um leaves their access free of cells.
   The global route showed no overflow at the pin edges.
 - A target density of 0.65 in the placer, so the band keeps its own logic.
 
-The outline is then 2,521.44 x 1,311.66 um (3.31 mm2, 1.92:1). The cells fill
-51.0% of the core less the macros and keep-outs at the start, against the
-planned 52%.
+Each stack starts on a row, so the heights snap up to the 3.78 um row grid, and
+the core margins are 18.24 um west and east and 18.90 um south and north. The
+outline is then 2,521.44 x 1,311.66 um (3.31 mm2, 1.92:1). The cells without
+repair buffers (0.513 mm2) fill 51.0% of the core less the macros and keep-outs
+(1.005 mm2) at the start, against the planned 52%.
 
 Pins: detector inputs, ``clk`` and ``rst_n`` on the west edge in the band, the
 test ports on the west edge south of them, results on the east edge in the band,

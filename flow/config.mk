@@ -53,8 +53,8 @@ export VID_CORE_MARGIN_Y = 18.90
 export VID_WEST_STRIP = 40
 export VID_COLUMN_GAP = 45
 export VID_EAST_STRIP = 0
-export VID_SOUTH_CHANNEL = 44
-export VID_NORTH_CHANNEL = 34
+export VID_SOUTH_CHANNEL = 40
+export VID_NORTH_CHANNEL = 30
 export VID_BAND = 312
 export VID_HALO_PINS = 6              # keep-out on a macro's pin edge
 export VID_HALO_SIDES = 2             # keep-out on its other edges
@@ -66,7 +66,7 @@ override export MATCH_CELL_FOOTPRINT = 0
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(VID_FLOW_DIR)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(VID_FLOW_DIR)/ports.tcl
 export VID_SCAN_CHAINS = 9
 
 # CLOCK TREE
@@ -79,6 +79,10 @@ export HOLD_SLACK_MARGIN = 0.03
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
+# With any overflow left by global route, the flow's incremental route after its repair ran
+# for over half an hour without converging (runs t11 and t14), so repair waits for the
+# routed database (route_repair.tcl), which sees the real wires.
+export SKIP_INCREMENTAL_REPAIR = 1
 # A route that keeps a few overflowing cells after its last pass goes on to detailed
 # routing, which clears them, instead of stopping the flow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -4,7 +4,7 @@
 HANDOFF_DIR ?= build/handoff
 VIEW_STAGE ?= 6_final
 
-view_results := $(FLOW_DIR)/results/ihp-sg13g2/shandur_vid/base
+view_results := $(FLOW_DIR)/results/ihp-sg13g2/shandur_vid/repaired
 view_database := $(view_results)/$(VIEW_STAGE).odb
 view_corners := slow typ fast
 view_modes := func shift
@@ -54,7 +54,7 @@ $(HANDOFF_DIR)/shandur_vid.%.sdc: flow/shandur_vid.%.sdc $(HANDOFF_DIR)/shandur_
 # takes their parasitics.
 SIGNOFF_LOGS ?= build/signoff_steps
 final_database := $(view_results)/6_final.odb
-placed_database := $(view_results)/3_place.odb
+placed_database := $(FLOW_DIR)/results/ihp-sg13g2/shandur_vid/base/3_place.odb
 
 run_flow := $(MAKE) final
 run_signoff := signoff run signoff/shandur_vid.toml --out build/signoff

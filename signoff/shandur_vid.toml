@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/shandur_vid/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/shandur_vid/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/shandur_vid/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/shandur_vid/repaired/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/shandur_vid/repaired/6_final.gds"
 
 # MODES
 [[mode]]

@@ -86,7 +86,7 @@ set apb_right [expr {$apb_left + $view_width}]
 
 set groups {
   detector {clk rst_n det_*}
-  apb {pclk presetn apb_* scan_in\[8\] scan_out\[8\]}
+  apb {pclk presetn apb_* {scan_in\[8\]} {scan_out\[8\]}}
   test {test_mode scan_en scan_in* scan_out*}
   result {res_*}
 }
