@@ -55,7 +55,7 @@ stamps:
 		floorplan=FLOORPLAN $(addprefix $(library)/,setup.tcl scan.tcl floorplan.tcl pdn.tcl tracks.tcl route.tcl) \
 		place=PLACEMENT $(addprefix $(library)/,setup.tcl scan.tcl ports.tcl) \
 		cts='CLOCK TREE' $(addprefix $(library)/,macro_clock.tcl clock.tcl repair.tcl) $(constraints) \
-		route=ROUTING $(library)/route.tcl \
+		route=ROUTING $(addprefix $(library)/,route.tcl global_route.tcl) \
 		detail= $(library)/route.tcl \
 		repair= $(addprefix $(library)/,route.tcl route_repair.tcl eco_route.tcl) \
 		final=GDS
@@ -75,3 +75,4 @@ clean-flow:
 
 # HAND-OFF
 -include flow/handoff.mk
+-include flow/eco.mk

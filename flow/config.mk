@@ -71,8 +71,10 @@ export VID_SCAN_CHAINS = 9
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(VID_FLOW_DIR)/macro_clock.tcl
-export CTS_CLUSTER_SIZE = 7
-export CTS_BUF_DISTANCE = 100
+# The global router gave up the clock nets' double-width rule one net at a time, each after
+# thirty more passes, so the tree is built without it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+	-sink_clustering_size 7 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VID_FLOW_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.03
@@ -83,6 +85,11 @@ export SETUP_SLACK_MARGIN = 0
 # for over half an hour without converging (runs t11 and t14), so repair waits for the
 # routed database (route_repair.tcl), which sees the real wires.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(VID_FLOW_DIR)/global_route.tcl
+# Antenna repair after global route routes its diodes' nets again, and with the few
+# overflows left each of those routes ran its thirty passes (run t17, 12 minutes for one
+# round). Antennas are repaired after detailed routing instead.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # A route that keeps a few overflowing cells after its last pass goes on to detailed
 # routing, which clears them, instead of stopping the flow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -3,8 +3,9 @@
 # its SPEF views hold the placement estimate.
 HANDOFF_DIR ?= build/handoff
 VIEW_STAGE ?= 6_final
+VIEW_VARIANT ?= repaired
 
-view_results := $(FLOW_DIR)/results/ihp-sg13g2/shandur_vid/repaired
+view_results := $(FLOW_DIR)/results/ihp-sg13g2/shandur_vid/$(VIEW_VARIANT)
 view_database := $(view_results)/$(VIEW_STAGE).odb
 view_corners := slow typ fast
 view_modes := func shift
@@ -59,6 +60,10 @@ placed_database := $(FLOW_DIR)/results/ihp-sg13g2/shandur_vid/base/3_place.odb
 run_flow := $(MAKE) final
 run_signoff := signoff run signoff/shandur_vid.toml --out build/signoff
 run_views := $(MAKE) -k views
+run_eco := $(MAKE) eco
+run_signoff_eco := signoff run signoff/shandur_vid-eco.toml --out build/signoff-eco
+run_views_eco := $(MAKE) -k views VIEW_VARIANT=eco HANDOFF_DIR=build/handoff-eco
+run_eco_freeze := $(MAKE) eco-freeze
 run_scan_shift := $(PYTHON) scripts/scan_shift.py $(final_database) build/scan
 run_reset_x := bash scripts/reset_x.sh
 run_clock_report := openroad -python -no_splash -exit scripts/clock_report.py $(final_database) \
@@ -82,6 +87,10 @@ signoff:
 	@$(call signoff_step,reset_x,scripts/reset_x.sh)
 	@$(call signoff_step,clock_report,scripts/clock_report.py)
 	@$(call signoff_step,check_floorplan,scripts/check_floorplan.py)
+	@$(call signoff_step,eco)
+	@$(call signoff_step,signoff_eco)
+	@$(call signoff_step,views_eco)
+	@$(call signoff_step,eco_freeze,scripts/eco_freeze.py)
 	@echo "=== sign-off steps, logs in $(SIGNOFF_LOGS)"
 	@cat $(SIGNOFF_LOGS)/summary
 	@! grep -q FAILED $(SIGNOFF_LOGS)/summary

@@ -110,6 +110,52 @@ figure not read.
      - 0
      - 2,692,189 (78%)
 
+   * - f1, f2, f3 (outline trials)
+     - 4042bcb
+     - global route of the placement
+     - -2.03, -2.75, -1.81 at placement
+     - -
+     - -
+     - 83, 3, 288
+     - -
+     - 3,306,642 to 3,280,199 die
+   * - t11 (f2 with the tree)
+     - 4042bcb
+     - global route, stopped
+     - -0.28 after the tree
+     - -
+     - 0.03
+     - 67
+     - -
+     - 3,307,272 die
+   * - t12 (channels 44 and 34 um)
+     - 51c664e
+     - global route, stopped
+     - -0.18 after the tree
+     - -
+     - 0.03
+     - 2,601
+     - -
+     - 3,326,334 die
+   * - t13 (t12, port registers moved)
+     - 51c664e
+     - global route, stopped
+     - -0.16 after the tree
+     - -
+     - 0.03
+     - 4,393
+     - -
+     - 3,326,334 die
+   * - t14 (channels 40 and 30 um, port cells moved)
+     - a2d1013
+     - global route, stopped
+     - -
+     - -
+     - 0.03
+     - 26
+     - -
+     - 3,307,272 die
+
 Records:
 
 - ``t1-first-placement.rst``: the stream request path and the cell count
@@ -122,6 +168,10 @@ Records:
 - ``t6-t8-channels-and-macro-clocks.rst``: coefficient readback, the ring
   ports' channels, macro clocks and repair chains
 - ``t9-north-channel.rst``: the first routed sign-off and the north channel
-- ``t10-wider-gaps.rst``: the routed block of this state
+- ``t10-wider-gaps.rst``: the routed block at the 3.60 mm2 outline
+- ``t11-t14-outline.rst``: the 3.31 mm2 outline, scan order by zone, ring port
+  cells on their macros' pin sides
+- ``exceptions.rst``: endpoints and checks under each timing exception, written
+  by ``scripts/exception_count.py``
 - ``signoff.csv``: the sign-off record, written by ``signoff run --record``
 - ``eco-estimate.rst``: cells that the ECO revision adds

@@ -539,6 +539,29 @@ def main():
             if over:
                 lines.append(f"  note: {len(over)} buffers of {clock} drive more than 7 loads, e.g. {over[:3]}")
 
+        # LEAVES ACROSS A STACK
+        # A clock net whose driver and sinks lie on different sides of a macro stack is routed
+        # around the stack through a column gap.
+        tops = sorted({inst.getBBox().yMax() for inst in block.getInsts() if inst.getMaster().isBlock()})
+
+        def zone(inst):
+            return sum(1 for top in tops if inst.getLocation()[1] >= top)
+
+        spanning = []
+        for net in block.getNets():
+            if net.getSigType() != "CLOCK":
+                continue
+            pins = [iterm for iterm in net.getITerms() if not iterm.getInst().getMaster().isBlock()
+                    and not is_diode(iterm.getInst())]
+            if len(pins) > 1 and len({zone(iterm.getInst()) for iterm in pins}) > 1:
+                spanning.append(net.getName())
+        lines += ["", "CLOCK NETS ACROSS A MACRO STACK",
+                  f"{len(spanning)} clock nets join cells on both sides of a stack" +
+                  (f", e.g. {', '.join(spanning[:4])}" if spanning else "")]
+        lines.append(f"leaves {'FAIL' if spanning else 'pass'}")
+        if spanning:
+            failed.append("leaves")
+
         # UTILIZATION
         start = args.start or os.path.join(os.path.dirname(os.path.abspath(args.database)), "3_place.odb")
         figures = utilization.measure(args.database, start, utilization.floorplan.read_settings(args.config))

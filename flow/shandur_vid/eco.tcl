@@ -1,0 +1,213 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_base.odb 6_0_base.sdc
+source $::env(VID_FLOW_DIR)/route.tcl
+source $::env(VID_FLOW_DIR)/eco_route.tcl
+source $::env(ECO_PATCH)
+set block [ord::get_db_block]
+set start [clock seconds]
+
+proc net_named {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 970 "The patch names net $name, which the database does not have."
+  }
+  return $net
+}
+
+proc new_cell {name master x y pins} {
+  set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  if {$cell eq "NULL"} {
+    utl::error FLW 971 "Cell $name ($master) could not be made."
+  }
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  foreach {pin net} $pins {
+    set iterm [$cell findITerm $pin]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 979 "Cell $name has no pin $pin."
+    }
+    $iterm connect [net_named $net]
+  }
+  set ::created([$cell getName]) 1
+  return $cell
+}
+
+# ROOM
+# The fill cells give up their sites to the new cells and are placed again after routing.
+remove_fillers
+set base_cells [llength [$block getInsts]]
+eco_route_snapshot
+
+# NEW LOGIC
+array set created {}
+foreach name $eco_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    utl::error FLW 972 "Net $name of the patch is already in the database."
+  }
+  odb::dbNet_create $block $name
+}
+foreach cell $eco_cells {
+  new_cell {*}$cell
+}
+
+# NEW REGISTERS
+# A new register takes the clock leaf of the nearest peer on its clock that has room under
+# the library's fanout limit, and enters the scan chain just ahead of its nearest peer, so
+# that the chain keeps to one clock.
+set fanout_limit 8
+foreach flop $eco_flops {
+  lassign $flop name master x y pins peers
+  set register [new_cell $name $master $x $y $pins]
+
+  set leaf NULL
+  set nearest 0
+  foreach peer_name $peers {
+    set peer [$block findInst $peer_name]
+    set net [[$peer findITerm CLK] getNet]
+    if {[llength [$net getITerms]] - 1 >= $fanout_limit} continue
+    lassign [$peer getLocation] peer_x peer_y
+    set distance [expr {abs($peer_x - $x) + abs($peer_y - $y)}]
+    if {$leaf eq "NULL" || $distance < $nearest} {
+      set leaf $net
+      set nearest $distance
+    }
+  }
+  if {$leaf eq "NULL"} {
+    utl::error FLW 973 "No clock leaf beside [$register getName] has room for it."
+  }
+  [$register findITerm CLK] connect $leaf
+
+  set successor [$block findInst [lindex $peers 0]]
+  set scan_input [$successor findITerm SCD]
+  [$register findITerm SCD] connect [$scan_input getNet]
+  [$register findITerm SCE] connect [[$successor findITerm SCE] getNet]
+  $scan_input disconnect
+  $scan_input connect [[$register findITerm Q] getNet]
+  utl::info FLW 974 "[$register getName] on clock net [$leaf getName], scan ahead of [$successor getName]."
+}
+
+# REWIRING
+set released {}
+foreach change $eco_rewire {
+  lassign $change name pin net
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 975 "The patch names cell $name, which the database does not have."
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 979 "Cell $name has no pin $pin."
+  }
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [net_named $net]
+  if {$old ne "NULL"} {
+    lappend released $old
+  }
+}
+
+
+# SWEEP
+# A gate whose output lost its last load goes, with any antenna diode on that output, and the
+# nets it read are looked at in turn. Registers, clock cells and macros stay.
+proc is_diode {inst} { return [string match sg13g2_antenna* [[$inst getMaster] getName]] }
+proc loads_of {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} { incr loads }
+  }
+  return $loads
+}
+# Nets go by name in the work list, since a net may be listed twice and destroyed once.
+set removed {}
+set pending {}
+foreach net $released {
+  lappend pending [$net getName]
+}
+while {[llength $pending]} {
+  set net [$block findNet [lindex $pending end]]
+  set pending [lrange $pending 0 end-1]
+  if {$net eq "NULL" || [$net isSpecial] || [loads_of $net] > 0 || [$net getSigType] eq "CLOCK"} continue
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "NULL"} continue
+  set master [$driver getMaster]
+  if {[$master isSequential] || [$master isBlock] || [info exists created([$driver getName])]} continue
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [[$iterm getNet] getName] }
+  }
+  foreach iterm [$net getITerms] {
+    if {[is_diode [$iterm getInst]]} {
+      lappend removed [[$iterm getInst] getName]
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  lappend removed [$driver getName]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+}
+utl::info FLW 976 "Swept [llength $removed] cells that lost their loads."
+
+# PLACEMENT
+# Every other cell is locked around the legaliser, so that only the new cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![info exists created([$inst getName])]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# ROUTING
+# Every cell is locked while the diodes of the antenna repair find their sites.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set rerouted [eco_route_reroute 6_0_eco -droute_end_iter 64 -verbose 1]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set added [expr {[llength [$block getInsts]] - $base_cells + [llength $removed]}]
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0 || ![design_is_routed]} {
+  orfs_write_db $::env(RESULTS_DIR)/6_0_eco-failed.odb
+  utl::error FLW 977 "The ECO ends with $violations routing violations or unrouted nets, see 6_0_eco_drc.rpt."
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+utl::info FLW 978 [format "ECO: %d cells added, %d swept, %d nets rerouted, %d antenna nets left, %d s." \
+  $added [llength $removed] [llength $rerouted] $antenna_nets [expr {[clock seconds] - $start}]]
+
+# FROZEN LIST
+# Sign-off compares the revision with the base's final database, and reads this list of the
+# cells that the ECO sweeps and of the registers that it hangs on the clock tree.
+set channel [open $::env(RESULTS_DIR)/6_0_eco_frozen.toml w]
+puts $channel "# Written by flow/shandur_vid/eco.tcl"
+puts $channel {[frozen]}
+puts $channel "except = \["
+foreach name [lsort $removed] {
+  puts $channel "  '[string map {\\ {}} $name]',"
+}
+foreach flop $eco_flops {
+  puts $channel "  '[string map {\\ {}} [lindex $flop 0]]',"
+}
+puts $channel "\]"
+puts $channel {reason = "the sweep removes the gates whose loads moved to the patch, and the new registers join existing clock leaves"}
+close $channel
