@@ -67,7 +67,7 @@ run_eco_freeze := $(MAKE) eco-freeze
 run_scan_shift := $(PYTHON) scripts/scan_shift.py $(final_database) build/scan
 run_reset_x := bash scripts/reset_x.sh
 run_clock_report := openroad -python -no_splash -exit scripts/clock_report.py $(final_database) \
-	--spef $(HANDOFF_DIR)/shandur_vid_{corner}.spef
+	--spef $(HANDOFF_DIR)/shandur_vid_{corner}.spef --start $(placed_database)
 run_check_floorplan := openroad -python -no_splash -exit scripts/check_floorplan.py $(placed_database)
 
 # $(call signoff_step,NAME,SCRIPT) runs $(run_NAME), once SCRIPT is found

@@ -156,6 +156,16 @@ figure not read.
      - -
      - 3,307,272 die
 
+   * - t17 (t14, no repair at global route, repair on the routed database)
+     - 87be38f
+     - sign-off
+     - -0.60 (sign-off)
+     - -2.72
+     - -0.014 (sign-off)
+     - 25
+     - 0
+     - 645,030 cells, 3,307,272 die
+
 Records:
 
 - ``t1-first-placement.rst``: the stream request path and the cell count
@@ -171,6 +181,7 @@ Records:
 - ``t10-wider-gaps.rst``: the routed block at the 3.60 mm2 outline
 - ``t11-t14-outline.rst``: the 3.31 mm2 outline, scan order by zone, ring port
   cells on their macros' pin sides
+- ``t15-t17-routing.rst``: global route and the repair on the routed database
 - ``exceptions.rst``: endpoints and checks under each timing exception, written
   by ``scripts/exception_count.py``
 - ``signoff.csv``: the sign-off record, written by ``signoff run --record``

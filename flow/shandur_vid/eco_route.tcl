@@ -95,8 +95,9 @@ proc eco_route_touched {} {
 }
 
 # WIRE CHECK
-# The router writes every segment as a path of its own and never marks a pin, so ITERM or
-# BTERM codes show a wire that the extractor has reordered.
+# The router writes every segment as a path of its own, which ends at a via if it has one.
+# The extractor's order continues a path after its vias, and a DEF written from it keeps
+# that form (86 DRT-1010 errors after write_def and read_def, as before).
 proc eco_route_check_wires {} {
   set reordered 0
   foreach net [[ord::get_db_block] getNets] {
@@ -104,16 +105,23 @@ proc eco_route_check_wires {} {
     if {$wire eq "NULL"} continue
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
+    set after_via 0
     while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$code == $odb::dbWireDecoder_ITERM || $code == $odb::dbWireDecoder_BTERM} {
+      if {$code == $odb::dbWireDecoder_PATH || $code == $odb::dbWireDecoder_JUNCTION
+          || $code == $odb::dbWireDecoder_SHORT} {
+        set after_via 0
+      } elseif {$code == $odb::dbWireDecoder_VIA || $code == $odb::dbWireDecoder_TECH_VIA} {
+        set after_via 1
+      } elseif {($code == $odb::dbWireDecoder_POINT || $code == $odb::dbWireDecoder_POINT_EXT)
+          && $after_via} {
         incr reordered
         break
       }
     }
   }
   if {$reordered > 0} {
-    utl::error FLW 952 "$reordered wires were reordered by extract_parasitics, and\
-      detailed_route would stop on them (DRT-1010). Extract with eco_route_extract."
+    utl::error FLW 952 "$reordered wires continue after a via, as extract_parasitics orders\
+      them, and detailed_route would stop on them (DRT-1010). Extract with eco_route_extract."
   }
 }
 
