@@ -57,11 +57,17 @@ SIGNOFF_LOGS ?= build/signoff_steps
 final_database := $(view_results)/6_final.odb
 placed_database := $(FLOW_DIR)/results/ihp-sg13g2/shandur_vid/base/3_place.odb
 
+# Both sign-off runs take SIGNOFF_CORES, and the ECO's flow NUM_CORES: while the base is signed
+# off, the ECO revision is built beside it. SIGNOFF_ARGS = --record writes their figures to
+# runs/signoff.csv.
+SIGNOFF_CORES ?= 7
+SIGNOFF_ARGS ?=
+
 run_flow := $(MAKE) final
-run_signoff := signoff run signoff/shandur_vid.toml --out build/signoff
+run_signoff := signoff run signoff/shandur_vid.toml -j $(SIGNOFF_CORES) --out build/signoff $(SIGNOFF_ARGS)
 run_views := $(MAKE) -k views
 run_eco := $(MAKE) eco
-run_signoff_eco := signoff run signoff/shandur_vid-eco.toml --out build/signoff-eco
+run_signoff_eco := signoff run signoff/shandur_vid-eco.toml -j $(SIGNOFF_CORES) --out build/signoff-eco $(SIGNOFF_ARGS)
 run_views_eco := $(MAKE) -k views VIEW_VARIANT=eco HANDOFF_DIR=build/handoff-eco
 run_eco_freeze := $(MAKE) eco-freeze
 run_scan_shift := $(PYTHON) scripts/scan_shift.py $(final_database) build/scan
@@ -73,24 +79,34 @@ run_check_floorplan := openroad -python -no_splash -exit scripts/check_floorplan
 # $(call signoff_step,NAME,SCRIPT) runs $(run_NAME), once SCRIPT is found
 signoff_step = start=$$SECONDS; \
 	if [ -n "$(2)" ] && [ ! -f "$(2)" ]; then verdict="FAILED, $(2) is missing"; \
-	elif $(run_$(1)) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; then verdict=passed; \
+	elif $(run_$(1)) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then verdict=passed; \
 	else verdict="FAILED with exit status $$?"; fi; \
-	printf '%-16s %s after %d s\n' $(1) "$$verdict" $$((SECONDS - start)) >> $(SIGNOFF_LOGS)/summary
+	printf '%-16s %s after %d s\n' $(1) "$$verdict" $$((SECONDS - start)) >> $(SIGNOFF_LOGS)/summary; \
+	printf '%-16s %s after %d s\n' $(1) "$$verdict" $$((SECONDS - start))
 
-.PHONY: signoff
+# After the flow, the base lane (sign-off, views, the project's own scripts) and the ECO lane
+# (revision, its sign-off and views, freeze check) run side by side.
+.PHONY: signoff signoff-lanes signoff-base-lane signoff-eco-lane
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@$(call signoff_step,flow)
+	@$(MAKE) --no-print-directory -j2 signoff-lanes
+	@echo "=== sign-off steps, logs in $(SIGNOFF_LOGS)"
+	@cat $(SIGNOFF_LOGS)/summary
+	@! grep -q FAILED $(SIGNOFF_LOGS)/summary
+
+signoff-lanes: signoff-base-lane signoff-eco-lane
+
+signoff-base-lane:
 	@$(call signoff_step,signoff)
 	@$(call signoff_step,views)
 	@$(call signoff_step,scan_shift,scripts/scan_shift.py)
 	@$(call signoff_step,reset_x,scripts/reset_x.sh)
 	@$(call signoff_step,clock_report,scripts/clock_report.py)
 	@$(call signoff_step,check_floorplan,scripts/check_floorplan.py)
+
+signoff-eco-lane:
 	@$(call signoff_step,eco)
 	@$(call signoff_step,signoff_eco)
 	@$(call signoff_step,views_eco)
 	@$(call signoff_step,eco_freeze,scripts/eco_freeze.py)
-	@echo "=== sign-off steps, logs in $(SIGNOFF_LOGS)"
-	@cat $(SIGNOFF_LOGS)/summary
-	@! grep -q FAILED $(SIGNOFF_LOGS)/summary

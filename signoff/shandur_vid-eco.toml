@@ -21,10 +21,11 @@ keep = ["pins", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
 
 # ECO SIZE
-# Cells added and moved stay within 2% of the base's 38,408 synthesized cells.
+# Cells added and moved stay within 2% of the base's 39,451 synthesized cells (synth_cells of
+# the base's sign-off, run t17; the number changes only with the base RTL).
 [[goal]]
 figure = "eco_cells_pct"
-value = "(cells_added + cells_moved) * 100.0 / 38408"
+value = "(cells_added + cells_moved) * 100.0 / 39451"
 max = 2.0
 
 # MODES

@@ -59,17 +59,31 @@ foreach flop $eco_flops {
   lassign $flop name master x y pins peers
   set register [new_cell $name $master $x $y $pins]
 
+  # A leaf drives registers only. A peer on a net that also drives clock buffers is taken
+  # only where no peer's net is a leaf.
   set leaf NULL
   set nearest 0
+  set leaf_only 0
   foreach peer_name $peers {
     set peer [$block findInst $peer_name]
     set net [[$peer findITerm CLK] getNet]
     if {[llength [$net getITerms]] - 1 >= $fanout_limit} continue
+    set only_registers 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ![$master isSequential] && ![$master isBlock]} {
+          set only_registers 0
+        }
+      }
+    }
     lassign [$peer getLocation] peer_x peer_y
     set distance [expr {abs($peer_x - $x) + abs($peer_y - $y)}]
-    if {$leaf eq "NULL" || $distance < $nearest} {
+    if {$leaf eq "NULL" || $only_registers > $leaf_only
+        || ($only_registers == $leaf_only && $distance < $nearest)} {
       set leaf $net
       set nearest $distance
+      set leaf_only $only_registers
     }
   }
   if {$leaf eq "NULL"} {
@@ -88,6 +102,7 @@ foreach flop $eco_flops {
 
 # REWIRING
 set released {}
+set rewired_inputs {}
 foreach change $eco_rewire {
   lassign $change name pin net
   set inst [$block findInst $name]
@@ -104,6 +119,9 @@ foreach change $eco_rewire {
   if {$old ne "NULL"} {
     lappend released $old
   }
+  if {[$iterm isInputSignal]} {
+    lappend rewired_inputs $iterm
+  }
 }
 
 
@@ -118,6 +136,30 @@ proc loads_of {net} {
   }
   return $loads
 }
+# A diode on a swept net is not removed: it joins the rewired gate input nearest to it, whose
+# wire now starts there. The antenna repair names its diodes after their count, so a removed
+# diode would make it reuse a name that is taken, and it stops with a segmentation fault.
+proc keep_diode {diode iterm} {
+  lassign [$diode getLocation] diode_x diode_y
+  set nearest NULL
+  set distance 0
+  foreach input $::rewired_inputs {
+    if {[$input getNet] eq "NULL"} continue
+    lassign [[$input getInst] getLocation] x y
+    set d [expr {abs($x - $diode_x) + abs($y - $diode_y)}]
+    if {$nearest eq "NULL" || $d < $distance} {
+      set nearest $input
+      set distance $d
+    }
+  }
+  if {$nearest eq "NULL"} {
+    utl::error FLW 980 "Diode [$diode getName] lost its net and no rewired input is left for it."
+  }
+  $iterm disconnect
+  $iterm connect [$nearest getNet]
+  incr ::kept_diodes
+}
+set kept_diodes 0
 # Nets go by name in the work list, since a net may be listed twice and destroyed once.
 set removed {}
 set pending {}
@@ -140,15 +182,14 @@ while {[llength $pending]} {
   }
   foreach iterm [$net getITerms] {
     if {[is_diode [$iterm getInst]]} {
-      lappend removed [[$iterm getInst] getName]
-      odb::dbInst_destroy [$iterm getInst]
+      keep_diode [$iterm getInst] $iterm
     }
   }
   lappend removed [$driver getName]
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
 }
-utl::info FLW 976 "Swept [llength $removed] cells that lost their loads."
+utl::info FLW 976 "Swept [llength $removed] cells that lost their loads; $kept_diodes diodes of their nets moved to rewired inputs."
 
 # PLACEMENT
 # Every other cell is locked around the legaliser, so that only the new cells move.
