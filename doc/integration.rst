@@ -385,3 +385,39 @@ Open items
 The block is not signed off. The list of open misses comes from
 ``signoff/pending`` and the README's table (Targets and results), which hold
 their current figures and causes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Miss
+     - Figure (run)
+   * - base
+     - setup at the slow corner
+     - -0.599 ns on 6 endpoints (t17)
+   * - base
+     - hold at the fast corner, SRAM data pins of ``u_ring_b0_g2``
+     - -0.014 ns on 4 endpoints (t17)
+   * - base
+     - slew and capacitance at the slow corner
+     - 3 and 15 pins, worst 401 fF for 300 (t17)
+   * - base
+     - register clock pin slew, typical corner
+     - 1,202 ps for 150 on 29 pins (t17)
+   * - base
+     - ``A_CLK`` against its port registers (R10)
+     - 8 macros at the slow corner, 3 at the fast (t17)
+   * - ECO
+     - setup at the slow corner, write path to ``margin``
+     - -9.51 ns on 44 endpoints (e1), -8.46 ns on 42 (e2, partial sign-off)
+   * - ECO
+     - hold at the fast corner
+     - -0.263 ns (e1), -0.014 ns as the base (e2)
+   * - ECO
+     - slew and capacitance at the slow corner
+     - 76 and 35 pins (e1), 60 and 34 (e2)
+   * - ECO
+     - register clock pin slew
+     - as the base
+
+The ECO views in ``build/handoff-eco`` were written from run e1's database.

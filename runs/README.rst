@@ -186,3 +186,5 @@ Records:
   by ``scripts/exception_count.py``
 - ``signoff.csv``: the sign-off record, written by ``signoff run --record``
 - ``eco-estimate.rst``: cells that the ECO revision adds
+- ``e1-e2-eco-on-t17.rst``: the ECO revision on run t17's database, the antenna
+  repair's diode names, and the repair of the patch's nets

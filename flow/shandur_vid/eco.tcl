@@ -36,6 +36,7 @@ proc new_cell {name master x y pins} {
 # The fill cells give up their sites to the new cells and are placed again after routing.
 remove_fillers
 set base_cells [llength [$block getInsts]]
+foreach inst [$block getInsts] { set start_place([$inst getName]) [$inst getLocation] }
 eco_route_snapshot
 
 # NEW LOGIC
@@ -205,6 +206,46 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# REPAIR
+# The patch comes from synthesis without buffers, and its registers sit beside the tracker,
+# far from the register write path. Its nets are buffered and repaired on placement estimates
+# while every other net is held by dont_touch, so that the base's nets keep their routing.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set held {}
+set open_nets [eco_route_touched]
+foreach name $open_nets { set open_net($name) 1 }
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [info exists open_net([$net getName])] || [$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  lappend held $net
+}
+foreach inst [$block getInsts] { set before_repair([$inst getName]) [[$inst getMaster] getName] }
+estimate_parasitics -placement
+repair_design -verbose
+# Only sizing and buffering: the other moves reconnect pins of held nets (ODB-0372).
+repair_timing -setup -setup_margin 0.1 -repair_tns 20 -sequence "sizeup,buffer" -skip_last_gasp -verbose
+if {[catch {repair_timing -hold -hold_margin 0.05 -verbose} message]} {
+  utl::warn FLW 981 "Hold repair stopped on a held net: $message"
+}
+foreach net $held { $net setDoNotTouch 0 }
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before_repair($name)] && $before_repair($name) eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } elseif {![info exists before_repair($name)]} {
+    set ::created($name) 1
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 global_connect
 
 # ROUTING
@@ -249,6 +290,13 @@ foreach name [lsort $removed] {
 foreach flop $eco_flops {
   puts $channel "  '[string map {\\ {}} [lindex $flop 0]]',"
 }
+# Base cells that the repair resized and the legaliser then moved
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists start_place($name)] && $start_place($name) ne [$inst getLocation]} {
+    puts $channel "  '[string map {\\ {}} $name]',"
+  }
+}
 puts $channel "\]"
-puts $channel {reason = "the sweep removes the gates whose loads moved to the patch, and the new registers join existing clock leaves"}
+puts $channel {reason = "the sweep removes the gates whose loads moved to the patch, the new registers join existing clock leaves, and base cells that the repair resized move to fit"}
 close $channel
