@@ -2,6 +2,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_base.odb 6_0_base.sdc
 source $::env(VID_FLOW_DIR)/route.tcl
 source $::env(VID_FLOW_DIR)/eco_route.tcl
+source $::env(VID_FLOW_DIR)/repair.tcl
+# Route guides of the edited nets come from a global route of every net (see eco_route.tcl).
+set ::eco_route_among_all 1
 source $::env(ECO_PATCH)
 set block [ord::get_db_block]
 set start [clock seconds]
@@ -261,12 +264,72 @@ set rerouted [eco_route_reroute 6_0_eco -droute_end_iter 64 -verbose 1]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# REPAIR ON ROUTED WIRES
+# The first repair reads placement estimates, which do not see where the routes go. One more
+# round reads the routed revision's extracted wires at the slow and fast corners, as sign-off
+# does, with only the nets of the first round open, and the nets that it changes are routed
+# again.
+write_db $::env(OBJECTS_DIR)/6_0_eco_routed.odb
+estimate_parasitics -placement
+foreach {corner spef} [eco_route_extract $::env(OBJECTS_DIR)/6_0_eco_routed.odb 6_0_eco_routed] {
+  read_spef -corner $corner $spef
+}
+eco_route_snapshot
+array unset open_net
+foreach name $rerouted { set open_net($name) 1 }
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [info exists open_net([$net getName])] || [$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  lappend held $net
+}
+array unset before_repair
+foreach inst [$block getInsts] { set before_repair([$inst getName]) [[$inst getMaster] getName] }
+# After the antenna repair the resizer builds buffer trees from the router's routes, which
+# do not have the ECO's new nets (RSZ-0074 on eco_net_69 in a trial), so this round buffers
+# only the drivers of slew and capacitance misses beside them, and sizes cells for setup.
+repair_design -verbose
+buffer_long_drivers eco_drive
+repair_timing -setup -setup_margin 0.1 -repair_tns 20 -sequence "sizeup" -skip_last_gasp -verbose
+if {[catch {repair_timing -hold -hold_margin 0.05 -verbose} message]} {
+  utl::warn FLW 981 "Hold repair stopped on a held net: $message"
+}
+foreach net $held { $net setDoNotTouch 0 }
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before_repair($name)] && $before_repair($name) eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } elseif {![info exists before_repair($name)]} {
+    set ::created($name) 1
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set rerouted [lsort -unique [concat $rerouted [eco_route_reroute 6_0_eco_2 -droute_end_iter 64 -verbose 1]]]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
 set added [expr {[llength [$block getInsts]] - $base_cells + [llength $removed]}]
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0 || ![design_is_routed]} {
   orfs_write_db $::env(RESULTS_DIR)/6_0_eco-failed.odb
-  utl::error FLW 977 "The ECO ends with $violations routing violations or unrouted nets, see 6_0_eco_drc.rpt."
+  utl::error FLW 977 "The ECO ends with $violations routing violations or unrouted nets, see 6_0_eco_drc.rpt and 6_0_eco_2_drc.rpt."
 }
 
 # FILL

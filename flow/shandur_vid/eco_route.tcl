@@ -6,7 +6,8 @@
 #   eco_route_touched              after it, the names of the nets whose pins changed
 #                                  (new nets, moved, resized or reconnected cells)
 #   eco_route_reroute stem args    destroys those nets' wires and guides, routes them
-#                                  globally alone, runs detailed_route with the args and
+#                                  globally (alone, or among all nets, see GLOBAL
+#                                  ROUTE), runs detailed_route with the args and
 #                                  repairs antennas in up to three rounds, with diodes
 #                                  on nets within 20% of the limit. Returns the nets.
 #
@@ -131,6 +132,16 @@ proc eco_route_check_wires {} {
 # are routed alone, but the router then knows only those nets, and repair_antennas after
 # detailed_route crashes in it (segfault in GlobalRouter::addDirtyNet). The listed nets are
 # therefore routed in a separate session, and their guides are copied back.
+# In that session the router takes every routed wire of the other nets as an obstruction of
+# whole tracks and then derates what is left, so dense regions had no room at all: on run
+# t17's database the register block was walled in and an ECO net of 152 um between its pins
+# was guided round the west edge of the die (2,878 um). With ::eco_route_among_all set to 1,
+# the session therefore removes every wire of its copy and routes all nets, as the flow's
+# own global route does, and only the listed nets' guides come back. The ECO sets it; the
+# base's route repair keeps the listed nets alone, as run t17 was built.
+if {![info exists ::eco_route_among_all]} {
+  set ::eco_route_among_all 0
+}
 proc eco_route_guides {stem names} {
   set odb $::env(OBJECTS_DIR)/${stem}_unrouted.odb
   set guides $::env(OBJECTS_DIR)/${stem}_guides.txt
@@ -141,7 +152,17 @@ proc eco_route_guides {stem names} {
     [list source $::env(VID_FLOW_DIR)/route.tcl] \
     [list set names $names] \
     {set block [ord::get_db_block]} \
-    {foreach name $names { grt::add_net_to_route [$block findNet $name] }} \
+    [list set among_all $::eco_route_among_all] \
+    {if {$among_all} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    $net clearGuides
+  }
+} else {
+  foreach name $names { grt::add_net_to_route [$block findNet $name] }
+}} \
     {global_route -allow_congestion -verbose} \
     [list set guides $guides] \
     {set channel [open $guides w]} \

@@ -42,3 +42,42 @@ proc repair_without_chains {{refresh {estimate_parasitics -placement}}} {
     repair_timing_helper
   }
 }
+
+# DRIVERS OF LONG ROUTES
+# repair_design buffers along the estimated wire, so a net whose route detours far around a
+# macro stack keeps its miss (an a22oi_1 drove 1,240 um of wire with a 3.8 ns slew where the
+# estimate saw 430 um). Each driver of a slew or capacitance miss that remains gets a buf_8
+# beside it, which takes over the routed wire.
+# Nets held by dont_touch are skipped. The prefix names the new cells and nets, so it must
+# be a Verilog name (a name that starts with a digit broke the netlist of a trial ECO).
+proc buffer_long_drivers {prefix} {
+  set report $::env(REPORTS_DIR)/${prefix}_limits.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set block [ord::get_db_block]
+  set drivers {}
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} continue
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]
+        || [$net isDoNotTouch]} continue
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal] && ![[[$candidate getInst] getMaster] isBlock]} {
+        dict set drivers [$net getName] [$candidate getInst]
+      }
+    }
+  }
+  close $channel
+
+  set index 0
+  dict for {name inst} $drivers {
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    incr index
+  }
+  utl::info FLW 931 "Buffered $index drivers of slew or capacitance misses."
+}

@@ -44,41 +44,6 @@ read_sdc $::env(VID_SDC_FILE)
 report_corners before
 set_dont_use $::env(DONT_USE_CELLS)
 
-# DRIVERS OF LONG ROUTES
-# repair_design buffers along the estimated wire, so a net whose route detours far around a
-# macro stack keeps its miss (an a22oi_1 drove 1,240 um of wire with a 3.8 ns slew where the
-# estimate saw 430 um). Each driver of a slew or capacitance miss that remains gets a buf_8
-# beside it, which takes over the routed wire.
-proc buffer_long_drivers {prefix} {
-  set report $::env(REPORTS_DIR)/${prefix}_limits.rpt
-  report_check_types -max_slew -max_capacitance -violators > $report
-  set block [ord::get_db_block]
-  set drivers {}
-  set channel [open $report]
-  while {[gets $channel line] >= 0} {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} continue
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal] && ![[[$candidate getInst] getMaster] isBlock]} {
-        dict set drivers [$net getName] [$candidate getInst]
-      }
-    }
-  }
-  close $channel
-
-  set index 0
-  dict for {name inst} $drivers {
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
-    incr index
-  }
-  utl::info FLW 931 "Buffered $index drivers of slew or capacitance misses."
-}
 
 # ROUNDS
 # A repaired net is only estimated until it is routed, and long nets detour around the macro
