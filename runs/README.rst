@@ -188,3 +188,5 @@ Records:
 - ``eco-estimate.rst``: cells that the ECO revision adds
 - ``e1-e2-eco-on-t17.rst``: the ECO revision on run t17's database, the antenna
   repair's diode names, and the repair of the patch's nets
+- ``e3-e5-eco-guides.rst``: the ECO's route guides from a global route of every
+  net, and its second repair round on extracted wires
