@@ -11,7 +11,8 @@ north.
 The function and the registers are in the Shandur-VID specification and the
 Shandur-VID interface notes. Here we give what the chip needs to place the block
 and connect it. Coordinates are in um from the south-west corner of the outline,
-and the placed figures are from the placed database of run t17.
+and the placed figures are from the placed database of run t17, which the
+release 1.0 run placed the same.
 
 Outline and keep-outs
 ---------------------
@@ -320,9 +321,8 @@ so the chip's TopMetal2 grid can meet them anywhere along it.
 The static drop inside the block may take at most 2% of the supply on each rail,
 at the sustained workload's power, with the block fed at its TopMetal1 pins.
 That limit is the specification's and is the block's share, so the chip's own
-drop adds to it. The run records give 32.7 mW for the sustained workload but no
-drop. The README (Targets and results) gives 0.17% (2.07 mV) from the sign-off
-of run t10, whose outline was larger (2,610.24 x 1,379.70 um).
+drop adds to it. The README (Targets and results) gives 0.116% (1.39 mV) at
+33.70 mW from the sign-off of the release 1.0 run.
 
 Views
 -----
@@ -391,33 +391,31 @@ their current figures and causes.
 
    * - Revision
      - Miss
-     - Figure (run)
+     - Figure
    * - base
-     - setup at the slow corner
-     - -0.599 ns on 6 endpoints (t17)
+     - setup at the slow corner, APB readback
+     - -1.628 ns on 29 endpoints
    * - base
-     - hold at the fast corner, SRAM data pins of ``u_ring_b0_g2``
-     - -0.014 ns on 4 endpoints (t17)
-   * - base
-     - slew and capacitance at the slow corner
-     - 3 and 15 pins, worst 401 fF for 300 (t17)
+     - capacitance at the slow corner
+     - 17 pins, worst 359 fF for 300; coefficient macro outputs up to 89 fF for 64
    * - base
      - register clock pin slew, typical corner
-     - 1,202 ps for 150 on 29 pins (t17)
+     - 1,061 ps for 150 on 29 pins
    * - base
      - ``A_CLK`` against its port registers (R10)
-     - 8 macros at the slow corner, 3 at the fast (t17)
+     - 8 macros at the slow corner, 4 at the fast, worst 0.364 ns for 0.3
    * - ECO
-     - setup at the slow corner, write path to ``margin``
-     - -9.51 ns on 44 endpoints (e1), -8.46 ns on 42 (e2, partial sign-off)
+     - setup at the slow corner, the margin addition in the tracker
+     - -1.177 ns on 25 endpoints
    * - ECO
-     - hold at the fast corner
-     - -0.263 ns (e1), -0.014 ns as the base (e2)
+     - capacitance at the slow corner
+     - 17 pins, worst 365 fF for 300
    * - ECO
-     - slew and capacitance at the slow corner
-     - 76 and 35 pins (e1), 60 and 34 (e2)
-   * - ECO
-     - register clock pin slew
-     - as the base
+     - register clock pin slew, ``A_CLK`` (R10)
+     - as the base (1,062 ps on 29 pins)
 
-The ECO views in ``build/handoff-eco`` were written from run e1's database.
+Hold is met at every corner in both revisions, and neither has a slew miss. All
+figures are from the release 1.0 run (``make signoff`` on a clean checkout of
+commit d01401b).
+
+Both sets of views come from that run.

@@ -166,6 +166,16 @@ figure not read.
      - 0
      - 645,030 cells, 3,307,272 die
 
+   * - release 1.0 (make signoff on a clean checkout)
+     - d01401b
+     - sign-off, both revisions
+     - -1.63 (sign-off); ECO -1.18
+     - -9.24; ECO -18.77
+     - +0.047; ECO +0.045
+     - 21
+     - 0
+     - 644,448 cells (ECO 647,806), 3,307,272 die
+
 Records:
 
 - ``t1-first-placement.rst``: the stream request path and the cell count
@@ -190,3 +200,7 @@ Records:
   repair's diode names, and the repair of the patch's nets
 - ``e3-e5-eco-guides.rst``: the ECO's route guides from a global route of every
   net, and its second repair round on extracted wires
+- ``t18-repair-guides.rst``: the base's route repair with those guides, a trial
+  on run t17's routed database
+- ``release-1.0.rst``: the release run of both revisions, its wall time,
+  verdicts and figures
