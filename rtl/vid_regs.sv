@@ -43,6 +43,7 @@ module vid_regs (
   logic [1:0]  sync_warmup;
   logic        request_was_low;
   logic        coef_busy;
+  logic        request_rise;
   logic        request_start;
 
   logic        register_hit;
@@ -78,7 +79,21 @@ module vid_regs (
   end
 
   assign core_ready = sync_warmup[1];
-  assign request_start = request_sync & request_was_low & ~coef_busy;
+  assign request_rise = request_sync & request_was_low & ~coef_busy;
+
+  // REQUEST START
+  // The start is a register, so the net that fans out to the response registers, the
+  // coefficient store and the acknowledge leaves a register and has a whole core period
+  // to cross the die. Taken straight from the synchronizer through the start logic it
+  // missed setup by 1.628 ns at the slow corner (release 1.0 sign-off, APB readback to
+  // response_read_data). It costs each access one core cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_start <= 1'b0;
+    end else begin
+      request_start <= request_rise;
+    end
+  end
 
   // ADDRESS DECODE
   assign register_hit = ~request_address[12] & (request_address[11:0] <= VIEW_COUNT);
@@ -176,11 +191,13 @@ module vid_regs (
   // HELD FIELD CHECKS
   // The constraints bound the held fields by two core periods and cut their hold check.
   // Both rest on these: the fields hold while a request stands unanswered, and the core
-  // takes them only if the request was up two edges before.
+  // takes them only if the request was up three edges before (two synchronizer stages and
+  // the start register). The request may have fallen since, by presetn, but the fields have
+  // no reset and no new access can load them while presetn is low, so they still hold.
   held_fields: assert property (@(posedge clk) disable iff (!core_ready)
     (request && $past(request) && !$past(acknowledge)) |-> $stable({request_write, request_address, request_write_data}));
   fields_settled: assert property (@(posedge clk) disable iff (!core_ready)
-    request_start |-> $past(request, 2));
+    request_start |-> $past(request, 3));
 
   // HELD RESPONSE
   // No reset, because pclk may sample these while rst_n is falling.
