@@ -624,7 +624,10 @@ The ECO revision adds a margin in TRACK[15:8] and changes the tie rule.
 The penalised minimum still decides: the winner is the candidate with the lowest
 score under the new tie rule, and it stands only if it is ``p`` or passes the
 margin test. Otherwise ``p`` stays. In ``w[p]`` this makes the offset
-``max(penalty, margin)``, formed once beside TRACK, qualifies each equal output
-against ``p`` by ``margin < penalty``, and changes the tie constants. The loop
-and the floorplan do not change. The RTL change is the patch in eco/, and the
-revision is made from the routed base database by a script.
+``max(penalty, margin)``, qualifies each equal output against ``p`` by
+``margin < penalty``, and changes the tie constants. The offset and the flag are
+formed from TRACK ahead of the band's copy of it. The copy register of the
+penalty carries the offset and one more register carries the flag, so the
+tracker's score path is the base's. The loop and the floorplan do not change.
+The RTL change is the patch in eco/, and the revision is made from the routed
+base database by a script.

@@ -8,7 +8,7 @@
    output logic [15:0] threshold,
    output logic [7:0]  slope,
    input  logic        error_view_length,
-@@ -102,7 +103,7 @@
+@@ -117,7 +118,7 @@
          register_read_data[3:0] = {sticky_energy_order, sticky_tag_order, sticky_view_length, pipeline_idle};
        end
        TRACK: begin
@@ -17,7 +17,7 @@
        end
        MOTION: begin
          register_read_data[23:0] = {slope, threshold};
-@@ -121,6 +122,7 @@
+@@ -136,6 +137,7 @@
        enable <= 1'b0;
        scan_start <= 1'b0;
        penalty <= 8'h10;
@@ -25,7 +25,7 @@
        threshold <= 16'h0100;
        slope <= 8'h40;
      end else begin
-@@ -132,6 +134,7 @@
+@@ -147,6 +149,7 @@
  
        if (register_write && request_address[11:0] == TRACK) begin
          penalty <= request_write_data[7:0];
@@ -87,59 +87,65 @@
    input  logic [15:0]  threshold,
    input  logic [7:0]   slope,
  
-@@ -40,16 +41,19 @@
+@@ -39,17 +40,24 @@
+   // CONFIGURATION COPY
    // The registers sit with the APB logic in the north channel. A local copy in
    // the band takes the long wires out of the paths that use them.
-   logic [7:0]  penalty_local;
-+  logic [7:0]  margin_local;
+-  logic [7:0]  penalty_local;
++  logic [7:0]  penalty_local;        // max(penalty, margin)
++  logic        tie_allowed_local;    // margin < penalty
    logic [15:0] threshold_local;
    logic [7:0]  slope_local;
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        penalty_local <= 8'h10;
-+      margin_local <= 8'h00;
++      tie_allowed_local <= 1'b1;
        threshold_local <= 16'h0100;
        slope_local <= 8'h40;
      end else begin
-       penalty_local <= penalty;
-+      margin_local <= margin;
+-      penalty_local <= penalty;
++      // A neighbour must clear both the penalty and the margin, and a tie against the kept
++      // direction counts only while the penalty is larger. Both are formed ahead of the copy
++      // to keep the compare out of the S1 score path. penalty_local keeps its name so that
++      // the ECO reuses its flops.
++      penalty_local <= (margin > penalty) ? margin : penalty;
++      tie_allowed_local <= margin < penalty;
        threshold_local <= threshold;
        slope_local <= slope;
      end
-@@ -135,6 +139,7 @@
+@@ -134,7 +142,8 @@
+     .clk          (clk),
      .rst_n        (rst_n),
      .scan_en      (scan_en),
-     .penalty      (penalty_local),
-+    .margin       (margin_local),
+-    .penalty      (penalty_local),
++    .offset_local (penalty_local),
++    .tie_allowed  (tie_allowed_local),
      .valid_s1     (valid_s1),
      .cost_s1      (cost_s1),
      .candidate_s1 (candidate_s1),
 --- a/rtl/vid_direction_tracker.sv
 +++ b/rtl/vid_direction_tracker.sv
-@@ -6,6 +6,7 @@
+@@ -5,7 +5,8 @@
+   input  logic                          clk,
    input  logic                          rst_n,
    input  logic                          scan_en,
-   input  logic [7:0]                    penalty,
-+  input  logic [7:0]                    margin,
+-  input  logic [7:0]                    penalty,
++  input  logic [7:0]                    offset_local,   // max(penalty, margin)
++  input  logic                          tie_allowed,    // margin < penalty
  
    // S1
    input  logic                          valid_s1,
-@@ -28,8 +29,12 @@
-   // NEIGHBOUR SCORES
+@@ -29,7 +30,7 @@
    logic [16:0]                   offset;
    logic [N_DIRECTIONS-1:0][16:0] neighbour_score;
-+  logic                          tie_allowed;
  
 -  assign offset = {9'b0, penalty};
-+  // A neighbour must clear both the penalty and the margin, and a tie against
-+  // the kept direction counts only while the penalty is the larger of the two.
-+  assign offset = {9'b0, (margin > penalty) ? margin : penalty};
-+  assign tie_allowed = margin < penalty;
++  assign offset = {9'b0, offset_local};
  
    for (genvar q = 0; q < N_DIRECTIONS; q++) begin : g_score
      assign neighbour_score[q] = {1'b0, cost_s1[q]} + offset;
-@@ -42,10 +47,10 @@
+@@ -42,10 +43,10 @@
      localparam bit HAS_LOWER = p > 0;
      localparam bit HAS_UPPER = p < N_DIRECTIONS - 1;
  
@@ -154,7 +160,7 @@
  
      logic lower_less;
      logic lower_equal;
-@@ -82,8 +87,8 @@
+@@ -82,8 +83,8 @@
      end
  
      // resolve

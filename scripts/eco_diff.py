@@ -956,7 +956,7 @@ def patch_targets(patch, revised, donor, items):
 # SUBSTITUTION
 # A signal that the revision changes and that synthesis kept in both designs is replaced where
 # the base computes it: its loads move to the revised function. The logic behind it then
-# serves the revision unchanged, as the adders behind the tracker's offset do.
+# serves the revision unchanged, as the score compares behind the tracker's tie resolve do.
 def kept_signal(net, names):
     last = net.rsplit(".", 1)[-1]
     return re.sub(r"\[\d+\]$", "", last) in names
