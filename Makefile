@@ -9,6 +9,10 @@ ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME is not set: it names the flow folder of OpenROAD-flow-scripts)
 endif
 
+# Python's string hashing is seeded afresh in each process, so any walk over a set of names
+# would change order between builds. A fixed seed keeps the scripts' output the same.
+export PYTHONHASHSEED := 0
+
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:

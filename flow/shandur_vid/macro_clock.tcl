@@ -36,6 +36,27 @@ foreach inst [$block getInsts] {
 if {$moved != 192} {
   utl::error FLW 928 "Moved $moved read registers, 192 expected."
 }
+utl::info FLW 929 "Moved $moved read registers beside their lane selects."
+
+# COEFFICIENT OUTPUT BUFFERS
+# A coefficient macro's loads lie 110 to 350 um from its pins across the channel, and
+# A_DOUT may drive only 64 fF, so the pin drove the long wire to a repair buffer and broke
+# that limit after routing. Each used A_DOUT gets a buffer on its pin, which takes the wire.
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match *u_coef_store* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"
+        || [llength [$net getITerms]] < 2} continue
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name coef_output_$buffered -net_name coef_output_net_$buffered
+    incr buffered
+  }
+}
+utl::info FLW 932 "Buffered $buffered coefficient macro outputs at their pins."
+
 detailed_placement
 check_placement
-utl::info FLW 929 "Moved $moved read registers beside their lane selects."
