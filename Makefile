@@ -1,4 +1,5 @@
-NUM_CORES ?= 8
+# Results repeat only at a fixed thread count. Seven lets two builds run side by side.
+NUM_CORES ?= 7
 FLOW_DIR ?= build/flow
 DESIGN_JSON ?= design.json
 PYTHON ?= python3
@@ -59,9 +60,9 @@ stamps:
 		floorplan=FLOORPLAN $(addprefix $(library)/,setup.tcl scan.tcl floorplan.tcl pdn.tcl tracks.tcl route.tcl) \
 		place=PLACEMENT $(addprefix $(library)/,setup.tcl scan.tcl ports.tcl) \
 		cts='CLOCK TREE' $(addprefix $(library)/,macro_clock.tcl clock.tcl repair.tcl) $(constraints) \
-		route=ROUTING $(addprefix $(library)/,route.tcl global_route.tcl) \
+		route=ROUTING $(addprefix $(library)/,route.tcl global_route.tcl global_repair.tcl repair.tcl) \
 		detail= $(library)/route.tcl \
-		repair= $(addprefix $(library)/,route.tcl route_repair.tcl eco_route.tcl) \
+		repair= $(addprefix $(library)/,route.tcl route_repair.tcl eco_route.tcl repair.tcl) \
 		final=GDS
 
 # CI

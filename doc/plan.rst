@@ -449,14 +449,100 @@ Both clocks are created on their ports and have no generated clocks. Clock gates
 (``vid_clock_gate``, one ``sg13g2_slgcp_1``) stop each ring port's output
 register, the window slots, the coefficient set loads and the decomposition
 stages when they have nothing to take. The test enable of every gate is
-``scan_en``. A macro's ``A_CLK`` is never gated. It hangs on the ungated leaf
-that clocks most of its port's launch registers (address, data, lane mask and
-strobes of a view macro, the next-set bits of a coefficient macro). The tree
-builder gives the clock gates an early branch of their own, so the net that feeds
-a port's output gate arrives about 1 ns before the port registers at the slow
-corner and cannot serve. The macro pins are taken off the clock before the tree
-is built and joined to those leaves after it, and the read registers of every
-view port are placed beside their lane selects.
+``scan_en``. A macro's ``A_CLK`` is never gated.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the west edge in the band and drives one tree over the whole
+core. ``pclk`` enters on the north edge and has a tree of its own in the north
+channel. Only Metal5 crosses a macro, and it runs west to east, so every clock
+wire between the band and a channel passes through the west strip or a column
+gap, as the signal nets do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Sinks
+     - Reached from the band by
+   * - band
+     - ingress, row windows, cost array, tracker, motion blend, decomposition at
+       the east edge, ports of N2 and of the coefficient row
+     - the root itself
+   * - north channel
+     - bridge-side registers, configuration, ports of N1
+     - trunk through the west strip and the gaps of the north stack
+   * - south channel
+     - ports of S2 and S1
+     - trunk through the west strip and the gaps of the south stacks
+   * - north channel, ``pclk``
+     - APB bridge, 71 registers
+     - its own port
+
+The tree builder makes three kinds of branch, and we use it as it comes with the
+settings below rather than build trunks by hand:
+
+- A register branch for the 1,571 ungated registers, buffered every 100 um
+  from the root with leaves of at most seven sinks.
+- A gate branch whose sinks are the 33 clock gates: 12 ring port output gates,
+  7 window slots, 4 motion blend stages, 3 tracker stages, 1 cost array stage
+  and 6 decomposition gates (``s6`` to ``s9``, next and current set). Each gate
+  gets a subtree of its own below it, and the builder balances the gate branch
+  against the register branch with delay buffers.
+- A macro leaf for each of the fifteen ``A_CLK`` pins, added after the tree. The
+  macro pins are taken off the clock before the tree is built, since the builder
+  would give them a branch of their own, balanced by delay chains, which clocked
+  them about 0.4 ns after their port registers. After the tree each macro gets
+  its own ``sg13g2_buf_16``, a sibling of the ungated leaf buffer nearest its
+  pin. It takes that leaf's input net and is placed beside that leaf's buffer,
+  so ``A_CLK`` sees a leaf's arrival over a short wire. The nearest leaf is
+  taken by distance and then by name, and a parent that already drives eight
+  loads takes no more.
+
+Scan shift uses the same tree at 25 MHz with every gate held open by
+``scan_en``. Chain 8 is clocked by ``pclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - buffer
+     - ``sg13g2_buf_16`` only
+     - the platform's list
+   * - sink clustering
+     - on, 7 sinks a leaf
+     - the Liberty fanout limit is 8, and each leaf keeps one place for the
+       ECO's registers (R9)
+   * - buffer distance
+     - 100 um
+     - the root must be buffered along a 2.5 mm core
+   * - clock net repair
+     - on
+     - long trunks to the channels
+   * - obstruction-aware buffering
+     - on (the builder's default)
+     - keeps tree buffers off the macros. Turned off, the tree was no better
+       (run c2)
+   * - level balancing, leaf diameter
+     - off, builder's default
+     - ``-balance_levels`` and a leaf diameter of 50 um gave the same tree as
+       without them (runs c1 and c3)
+   * - non-default rule
+     - none
+     - the global router gave up the double-width rule one net at a time,
+       each after thirty more passes (run t16)
+
+Targets for the tree, measured by ``scripts/clock_report.py`` on the extracted
+wires of the final database at the slow and fast corners:
+
+- no clock pin slower than 150 ps (slew)
+- no clock net joining cells on both sides of a macro stack
+- ``clk`` skew at most 0.40 ns at the slow corner
+- R10, every ``A_CLK`` within 0.3 ns of its port registers at both corners
+- the number of hold buffers that repair inserts after the tree is reported
 
 Resets
 ~~~~~~

@@ -82,10 +82,12 @@ export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 # With any overflow left by global route, the flow's incremental route after its repair ran
-# for over half an hour without converging (runs t11 and t14), so repair waits for the
-# routed database (route_repair.tcl), which sees the real wires.
+# for over half an hour without converging (runs t11 and t14). Repair on the global routes
+# runs in a hook of its own (global_repair.tcl), which routes every net again after each
+# round, and the routed database gets a last repair (route_repair.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(VID_FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(VID_FLOW_DIR)/global_repair.tcl
 # Antenna repair after global route routes its diodes' nets again, and with the few
 # overflows left each of those routes ran its thirty passes (run t17, 12 minutes for one
 # round). Antennas are repaired after detailed routing instead.
