@@ -202,3 +202,82 @@ lane register read (1.16 ns of slack), the latency (12 edges) and the outline
      - The specification counts row snapping and the core margins, and takes
        the start utilization from the cells without repair buffers.
      - ``scripts/check_floorplan.py``
+
+Clock tree
+----------
+
+The clock-tree section of the specification and the report of the tree of run
+c5 (``scripts/clock_report.py`` on the placement estimate) were read again,
+independently of their writing, before the detailed route. Cases were worked
+through for each target of that section: a macro whose nearest leaf lies across
+a stack, a parent at the fanout limit, the ECO's registers, the 33 gated
+branches against the register branch, the trunks to the channels and scan
+shift. The checks that passed were every ``A_CLK`` ungated on a buffer of its
+own, R10 on the estimate (0.251 ns slow, 0.181 ns fast), leaves of at most
+seven sinks, R9 near the tracker (105 free places on register leaves) and the
+``pclk`` tree (0.169 ns of skew).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - ``clk`` skew is 0.480 ns at the slow corner on the estimate against
+       0.40 ns after routing. The band's ungated registers span 0.27 ns. The
+       channel registers arrive late through their trunks and the gate groups
+       spread from 2.357 to 2.742 ns (serious).
+     - Open. Regional roots (C2), then delay taken out of the late gate
+       branches and added ahead of the early ones, aiming at 0.30 ns on the
+       estimate.
+     - ``scripts/clock_report.py`` on the extracted wires (signoff/pending)
+   * - C2
+     - The tree builder splits the core as if the stacks were not there. Its
+       branch points fall inside the coefficient row and N2, so the nets
+       between band and channel run at whatever x the split chose and detour
+       through a gap, about 1.2 mm for a 390 um estimate. 35 clock nets join
+       cells on both sides of a stack. As counted, the target cannot be met,
+       since some net must change sides (serious).
+     - Open. A root for each channel half, fed by a fixed buffer chain up the
+       west strip or a gap, and the target restated as no net changing side
+       outside a gap or the strip.
+     - ``scripts/clock_report.py`` (signoff/pending)
+   * - C3
+     - ``clkbuf_0`` of the decomposition's ``s9_clk`` drives 16 leaf buffers,
+       over the Liberty fanout limit of 8 that sign-off applies to clocks
+       (serious).
+     - Fixed: after the tree every clock buffer over eight loads is split, and
+       a sibling on the same input net takes each further eight.
+     - sign-off ``electrical``; FLW-0934 in the tree log
+   * - C4
+     - R10 passes on the estimate by 0.05 ns and failed after every routed
+       run. A port's read registers take the gate branch and its ``A_CLK`` a
+       register leaf, so they cross the stack on different trunks (serious).
+     - Open. The port gate and its macro's leaf on one channel root (C2).
+     - ``scripts/clock_report.py`` on the extracted wires
+   * - C5
+     - The report gives no clock slew. The gate branch has about 570 um of
+       wire per stage against 130 um in the register branch (serious).
+     - Slew is read by sign-off's ``clocks`` check at the typical corner.
+       Gate clusters of 2 within 100 um were tried (run c6) and made R10 fail.
+     - sign-off ``clocks``
+   * - C6
+     - R9 asks for 8 places near the tracker, but the ECO's margin register
+       sits in the north channel, and R9 counts 12 gate-branch buffers as
+       register leaves (minor).
+     - Open. The ECO now adds 9 registers, 8 of them in ``u_control.u_regs``,
+       which take the nearest free leaf of a peer.
+     - ``scripts/eco_freeze.py``
+   * - C7
+     - 14 of the 71 ``pclk`` registers (held APB fields) are placed in the
+       band, so the ``pclk`` tree crosses the north stack (minor).
+     - Open. The specification's region table names them.
+     - ``scripts/clock_report.py``
+   * - C8
+     - The macro join ranks leaves by distance alone and would take a far leaf
+       without error (minor).
+     - Fixed: a leaf more than 150 um from the pin stops the flow.
+     - FLW-0925 lines of the tree log

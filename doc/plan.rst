@@ -476,9 +476,10 @@ gap, as the signal nets do.
    * - south channel
      - ports of S2 and S1
      - trunk through the west strip and the gaps of the south stacks
-   * - north channel, ``pclk``
-     - APB bridge, 71 registers
-     - its own port
+   * - north channel and band, ``pclk``
+     - APB bridge, 71 registers, 14 of them (held fields) placed in the band
+       beside gap 0
+     - its own port on the north edge, through gap 0
 
 The tree builder makes three kinds of branch, and we use it as it comes with the
 settings below rather than build trunks by hand:
@@ -498,7 +499,11 @@ settings below rather than build trunks by hand:
   pin. It takes that leaf's input net and is placed beside that leaf's buffer,
   so ``A_CLK`` sees a leaf's arrival over a short wire. The nearest leaf is
   taken by distance and then by name, and a parent that already drives eight
-  loads takes no more.
+  loads takes no more. A leaf more than 150 um from the pin stops the flow.
+
+The fanout limit of 8 holds on the clock too. After the tree, a clock buffer
+with more than eight loads keeps the eight westmost, and a sibling on its input
+net takes each further eight.
 
 Scan shift uses the same tree at 25 MHz with every gate held open by
 ``scan_en``. Chain 8 is clocked by ``pclk``.

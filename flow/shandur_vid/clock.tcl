@@ -34,6 +34,9 @@ foreach inst [$block getInsts] {
     utl::error FLW 924 "No clock leaf can feed $name."
   }
   lassign [lindex [lsort -integer -index 0 [lsort -index 1 $choices]] 0] distance leaf_name leaf_buffer feed
+  if {[ord::dbu_to_microns $distance] > 150} {
+    utl::error FLW 936 "The nearest free clock leaf of $name lies [ord::dbu_to_microns $distance] um from its pin."
+  }
 
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$joined]
   set macro_net [odb::dbNet_create $block clknet_macro_$joined]
@@ -49,6 +52,53 @@ foreach inst [$block getInsts] {
 }
 if {$joined != 15} {
   utl::error FLW 926 "$joined macro clock pins joined, 15 expected."
+}
+
+# CLOCK FANOUT
+# The tree builder put no stage between the root of a small gated branch and its 16 leaves
+# (clkbuf_0 of u_decompose s9_clk, run c5), over the Liberty fanout limit of 8, which holds
+# on clocks too. Such a buffer keeps its first 8 loads from the west, and a sibling on the
+# same input net, placed at the middle of the rest, takes each further 8.
+set split 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$inst findITerm A] eq "NULL"} continue
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= $fanout_limit} continue
+  set feed [[$inst findITerm A] getNet]
+  set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+  for {set first $fanout_limit} {$first < [llength $loads]} {incr first $fanout_limit} {
+    set group [lrange $loads $first [expr {$first + $fanout_limit - 1}]]
+    set sibling [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$split]
+    set sibling_net [odb::dbNet_create $block clknet_split_$split]
+    $sibling_net setSigType CLOCK
+    [$sibling findITerm A] connect $feed
+    [$sibling findITerm X] connect $sibling_net
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load x y iterm
+      $iterm disconnect
+      $iterm connect $sibling_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $sibling setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $sibling setPlacementStatus PLACED
+    utl::info FLW 934 "[$inst getName]: [llength $group] of [llength $loads] loads moved to clkbuf_split_$split."
+    incr split
+  }
+  if {[llength [$feed getITerms]] - 1 > $fanout_limit} {
+    utl::error FLW 935 "Splitting [$inst getName] put [$feed getName] over the fanout limit."
+  }
 }
 global_connect
 
