@@ -176,6 +176,43 @@ figure not read.
      - 0
      - 644,448 cells (ECO 647,806), 3,307,272 die
 
+   * - t19 c5 (tree trials, macro leaves of their own)
+     - 04446c5
+     - clock tree, repair
+     - -0.36 after the tree
+     - -
+     - +0.03 (421 hold buffers)
+     - -
+     - -
+     - -
+   * - t20a (timing-driven placement)
+     - 04446c5
+     - global route
+     - -5.79
+     - -114.3
+     - -
+     - 1,857
+     - -
+     - -
+   * - t20b (the other ABC script)
+     - 04446c5
+     - global route
+     - -5.43
+     - -756.0
+     - -
+     - 449
+     - -
+     - +2.7% synthesized area
+   * - t21 r1 (repair on global routes, tree of c5)
+     - 1b5d9d0
+     - global route, two repair rounds
+     - -1.61
+     - -10.5
+     - -0.55 (global route)
+     - 20 before repair
+     - -
+     - -
+
 Records:
 
 - ``t1-first-placement.rst``: the stream request path and the cell count
@@ -204,3 +241,6 @@ Records:
   on run t17's routed database
 - ``release-1.0.rst``: the release run of both revisions, its wall time,
   verdicts and figures
+- ``t19-t21-tree-and-global-repair.rst``: the tree builder's settings, macro
+  clock leaves, timing-driven placement, the ABC script, and repair on global
+  routes
