@@ -717,8 +717,9 @@ score under the new tie rule, and it stands only if it is ``p`` or passes the
 margin test. Otherwise ``p`` stays. In ``w[p]`` this makes the offset
 ``max(penalty, margin)``, qualifies each equal output against ``p`` by
 ``margin < penalty``, and changes the tie constants. The offset and the flag are
-formed from TRACK ahead of the band's copy of it. The copy register of the
-penalty carries the offset and one more register carries the flag, so the
-tracker's score path is the base's. The loop and the floorplan do not change.
+registered where TRACK is written, in the north channel, and the band's copy
+register of the penalty carries the offset while one more copies the flag, so
+the tracker's score path is the base's and the effect comes in the same cycle
+as the penalty's. The loop and the floorplan do not change.
 The RTL change is the patch in eco/, and the revision is made from the routed
 base database by a script.

@@ -1,14 +1,23 @@
 --- a/rtl/vid_regs.sv
 +++ b/rtl/vid_regs.sv
-@@ -17,6 +17,7 @@
+@@ -17,6 +17,8 @@
    output logic        enable,
    output logic        scan_start,
    output logic [7:0]  penalty,
-+  output logic [7:0]  margin,
++  output logic [7:0]  track_offset,        // max(penalty, margin)
++  output logic        track_tie,           // margin < penalty
    output logic [15:0] threshold,
    output logic [7:0]  slope,
    input  logic        error_view_length,
-@@ -117,7 +118,7 @@
+@@ -39,6 +41,7 @@
+   localparam logic [11:0] MOTION     = 12'd3;
+   localparam logic [11:0] VIEW_COUNT = 12'd4;
+ 
++  logic [7:0]  margin;
+   logic        request_sync;
+   logic [1:0]  sync_warmup;
+   logic        request_was_low;
+@@ -117,7 +120,7 @@
          register_read_data[3:0] = {sticky_energy_order, sticky_tag_order, sticky_view_length, pipeline_idle};
        end
        TRACK: begin
@@ -17,77 +26,91 @@
        end
        MOTION: begin
          register_read_data[23:0] = {slope, threshold};
-@@ -136,6 +137,7 @@
+@@ -136,6 +139,9 @@
        enable <= 1'b0;
        scan_start <= 1'b0;
        penalty <= 8'h10;
 +      margin <= 8'h00;
++      track_offset <= 8'h10;
++      track_tie <= 1'b1;
        threshold <= 16'h0100;
        slope <= 8'h40;
      end else begin
-@@ -147,6 +149,7 @@
+@@ -147,6 +153,13 @@
  
        if (register_write && request_address[11:0] == TRACK) begin
          penalty <= request_write_data[7:0];
 +        margin <= request_write_data[15:8];
++        // A neighbour must clear both the penalty and the margin, and a tie against the kept
++        // direction counts only while the penalty is larger. Both are formed here, where
++        // TRACK is written, to keep the compare out of the tracker's S1 score path.
++        track_offset <= (request_write_data[15:8] > request_write_data[7:0]) ?
++                        request_write_data[15:8] : request_write_data[7:0];
++        track_tie <= request_write_data[15:8] < request_write_data[7:0];
        end
  
        if (register_write && request_address[11:0] == MOTION) begin
 --- a/rtl/vid_control.sv
 +++ b/rtl/vid_control.sv
-@@ -22,6 +22,7 @@
+@@ -22,6 +22,8 @@
    output logic         enable,
    output logic         scan_start,
    output logic [7:0]   penalty,
-+  output logic [7:0]   margin,
++  output logic [7:0]   track_offset,
++  output logic         track_tie,
    output logic [15:0]  threshold,
    output logic [7:0]   slope,
    input  logic         error_view_length,
-@@ -105,6 +106,7 @@
+@@ -105,6 +107,8 @@
      .enable             (enable),
      .scan_start         (scan_start),
      .penalty            (penalty),
-+    .margin             (margin),
++    .track_offset       (track_offset),
++    .track_tie          (track_tie),
      .threshold          (threshold),
      .slope              (slope),
      .error_view_length  (error_view_length),
 --- a/rtl/shandur_vid.sv
 +++ b/rtl/shandur_vid.sv
-@@ -41,6 +41,7 @@
+@@ -41,6 +41,8 @@
    logic         enable;
    logic         scan_start;
    logic [7:0]   penalty;
-+  logic [7:0]   margin;
++  logic [7:0]   track_offset;
++  logic         track_tie;
    logic [15:0]  threshold;
    logic [7:0]   slope;
    logic         error_view_length;
-@@ -73,6 +74,7 @@
+@@ -73,6 +75,8 @@
      .enable               (enable),
      .scan_start           (scan_start),
      .penalty              (penalty),
-+    .margin               (margin),
++    .track_offset         (track_offset),
++    .track_tie            (track_tie),
      .threshold            (threshold),
      .slope                (slope),
      .error_view_length    (error_view_length),
-@@ -306,6 +308,7 @@
+@@ -306,6 +310,8 @@
      .sample_centre_high   (sample_centre_high),
      .window_clear         (window_clear),
      .penalty              (penalty),
-+    .margin               (margin),
++    .track_offset         (track_offset),
++    .track_tie            (track_tie),
      .threshold            (threshold),
      .slope                (slope),
      .coef_load            (coef_load),
 --- a/rtl/vid_datapath.sv
 +++ b/rtl/vid_datapath.sv
-@@ -18,6 +18,7 @@
+@@ -18,6 +18,8 @@
  
    // CONFIGURATION
    input  logic [7:0]   penalty,
-+  input  logic [7:0]   margin,
++  input  logic [7:0]   track_offset,
++  input  logic         track_tie,
    input  logic [15:0]  threshold,
    input  logic [7:0]   slope,
  
-@@ -39,17 +40,24 @@
+@@ -39,17 +41,21 @@
    // CONFIGURATION COPY
    // The registers sit with the APB logic in the north channel. A local copy in
    // the band takes the long wires out of the paths that use them.
@@ -97,6 +120,7 @@
    logic [15:0] threshold_local;
    logic [7:0]  slope_local;
  
++  // penalty_local now copies the offset and keeps its name, so that the ECO reuses its flops.
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        penalty_local <= 8'h10;
@@ -105,16 +129,12 @@
        slope_local <= 8'h40;
      end else begin
 -      penalty_local <= penalty;
-+      // A neighbour must clear both the penalty and the margin, and a tie against the kept
-+      // direction counts only while the penalty is larger. Both are formed ahead of the copy
-+      // to keep the compare out of the S1 score path. penalty_local keeps its name so that
-+      // the ECO reuses its flops.
-+      penalty_local <= (margin > penalty) ? margin : penalty;
-+      tie_allowed_local <= margin < penalty;
++      penalty_local <= track_offset;
++      tie_allowed_local <= track_tie;
        threshold_local <= threshold;
        slope_local <= slope;
      end
-@@ -134,7 +142,8 @@
+@@ -134,7 +140,8 @@
      .clk          (clk),
      .rst_n        (rst_n),
      .scan_en      (scan_en),
