@@ -720,6 +720,8 @@ margin test. Otherwise ``p`` stays. In ``w[p]`` this makes the offset
 registered where TRACK is written, in the north channel, and the band's copy
 register of the penalty carries the offset while one more copies the flag, so
 the tracker's score path is the base's and the effect comes in the same cycle
-as the penalty's. The loop and the floorplan do not change.
+as the penalty's. Both new registers reset to 0: the offset is held as its
+difference from the reset penalty (``^ 8'h10``) and the flag inverted, since the
+ECO's patch script cannot add a register that resets to 1. The loop and the floorplan do not change.
 The RTL change is the patch in eco/, and the revision is made from the routed
 base database by a script.

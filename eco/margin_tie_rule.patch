@@ -4,8 +4,8 @@
    output logic        enable,
    output logic        scan_start,
    output logic [7:0]  penalty,
-+  output logic [7:0]  track_offset,        // max(penalty, margin)
-+  output logic        track_tie,           // margin < penalty
++  output logic [7:0]  track_offset,        // max(penalty, margin) ^ 8'h10
++  output logic        track_tie_blocked,   // margin >= penalty
    output logic [15:0] threshold,
    output logic [7:0]  slope,
    input  logic        error_view_length,
@@ -31,22 +31,25 @@
        scan_start <= 1'b0;
        penalty <= 8'h10;
 +      margin <= 8'h00;
-+      track_offset <= 8'h10;
-+      track_tie <= 1'b1;
++      track_offset <= 8'h00;
++      track_tie_blocked <= 1'b0;
        threshold <= 16'h0100;
        slope <= 8'h40;
      end else begin
-@@ -147,6 +153,13 @@
+@@ -147,6 +153,16 @@
  
        if (register_write && request_address[11:0] == TRACK) begin
          penalty <= request_write_data[7:0];
 +        margin <= request_write_data[15:8];
 +        // A neighbour must clear both the penalty and the margin, and a tie against the kept
 +        // direction counts only while the penalty is larger. Both are formed here, where
-+        // TRACK is written, to keep the compare out of the tracker's S1 score path.
-+        track_offset <= (request_write_data[15:8] > request_write_data[7:0]) ?
-+                        request_write_data[15:8] : request_write_data[7:0];
-+        track_tie <= request_write_data[15:8] < request_write_data[7:0];
++        // TRACK is written, to keep the compare out of the tracker's S1 score path. They are
++        // held so that they reset to 0, because the ECO's patch script cannot add a register
++        // that resets to 1: the offset as its difference from the reset penalty, and the
++        // flag inverted.
++        track_offset <= ((request_write_data[15:8] > request_write_data[7:0]) ?
++                         request_write_data[15:8] : request_write_data[7:0]) ^ 8'h10;
++        track_tie_blocked <= request_write_data[15:8] >= request_write_data[7:0];
        end
  
        if (register_write && request_address[11:0] == MOTION) begin
@@ -57,7 +60,7 @@
    output logic         scan_start,
    output logic [7:0]   penalty,
 +  output logic [7:0]   track_offset,
-+  output logic         track_tie,
++  output logic         track_tie_blocked,
    output logic [15:0]  threshold,
    output logic [7:0]   slope,
    input  logic         error_view_length,
@@ -66,7 +69,7 @@
      .scan_start         (scan_start),
      .penalty            (penalty),
 +    .track_offset       (track_offset),
-+    .track_tie          (track_tie),
++    .track_tie_blocked  (track_tie_blocked),
      .threshold          (threshold),
      .slope              (slope),
      .error_view_length  (error_view_length),
@@ -77,7 +80,7 @@
    logic         scan_start;
    logic [7:0]   penalty;
 +  logic [7:0]   track_offset;
-+  logic         track_tie;
++  logic         track_tie_blocked;
    logic [15:0]  threshold;
    logic [7:0]   slope;
    logic         error_view_length;
@@ -86,7 +89,7 @@
      .scan_start           (scan_start),
      .penalty              (penalty),
 +    .track_offset         (track_offset),
-+    .track_tie            (track_tie),
++    .track_tie_blocked    (track_tie_blocked),
      .threshold            (threshold),
      .slope                (slope),
      .error_view_length    (error_view_length),
@@ -95,7 +98,7 @@
      .window_clear         (window_clear),
      .penalty              (penalty),
 +    .track_offset         (track_offset),
-+    .track_tie            (track_tie),
++    .track_tie_blocked    (track_tie_blocked),
      .threshold            (threshold),
      .slope                (slope),
      .coef_load            (coef_load),
@@ -106,7 +109,7 @@
    // CONFIGURATION
    input  logic [7:0]   penalty,
 +  input  logic [7:0]   track_offset,
-+  input  logic         track_tie,
++  input  logic         track_tie_blocked,
    input  logic [15:0]  threshold,
    input  logic [7:0]   slope,
  
@@ -116,7 +119,7 @@
    // the band takes the long wires out of the paths that use them.
 -  logic [7:0]  penalty_local;
 +  logic [7:0]  penalty_local;        // max(penalty, margin)
-+  logic        tie_allowed_local;    // margin < penalty
++  logic        tie_blocked_local;    // margin >= penalty
    logic [15:0] threshold_local;
    logic [7:0]  slope_local;
  
@@ -124,13 +127,13 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        penalty_local <= 8'h10;
-+      tie_allowed_local <= 1'b1;
++      tie_blocked_local <= 1'b0;
        threshold_local <= 16'h0100;
        slope_local <= 8'h40;
      end else begin
 -      penalty_local <= penalty;
-+      penalty_local <= track_offset;
-+      tie_allowed_local <= track_tie;
++      penalty_local <= track_offset ^ 8'h10;
++      tie_blocked_local <= track_tie_blocked;
        threshold_local <= threshold;
        slope_local <= slope;
      end
@@ -140,7 +143,7 @@
      .scan_en      (scan_en),
 -    .penalty      (penalty_local),
 +    .offset_local (penalty_local),
-+    .tie_allowed  (tie_allowed_local),
++    .tie_allowed  (~tie_blocked_local),
      .valid_s1     (valid_s1),
      .cost_s1      (cost_s1),
      .candidate_s1 (candidate_s1),
