@@ -268,8 +268,8 @@ seven sinks, R9 near the tracker (105 free places on register leaves) and the
      - R9 asks for 8 places near the tracker, but the ECO's margin register
        sits in the north channel, and R9 counts 12 gate-branch buffers as
        register leaves (minor).
-     - Open. The ECO now adds 9 registers, 8 of them in ``u_control.u_regs``,
-       which take the nearest free leaf of a peer.
+     - Open. The ECO adds 16 registers, 8 of them (the margin) in
+       ``u_control.u_regs``, which take the nearest free leaf of a peer.
      - ``scripts/eco_freeze.py``
    * - C7
      - 14 of the 71 ``pclk`` registers (held APB fields) are placed in the

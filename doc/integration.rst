@@ -11,8 +11,8 @@ north.
 The function and the registers are in the Shandur-VID specification and the
 Shandur-VID interface notes. Here we give what the chip needs to place the block
 and connect it. Coordinates are in um from the south-west corner of the outline,
-and the placed figures are from the placed database of run t17, which the
-release 1.0 run placed the same.
+and the placed figures are from the placed database of run t17. Release 1.1
+keeps its outline, pins and macro places.
 
 Outline and keep-outs
 ---------------------
@@ -321,8 +321,8 @@ so the chip's TopMetal2 grid can meet them anywhere along it.
 The static drop inside the block may take at most 2% of the supply on each rail,
 at the sustained workload's power, with the block fed at its TopMetal1 pins.
 That limit is the specification's and is the block's share, so the chip's own
-drop adds to it. The README (Targets and results) gives 0.116% (1.39 mV) at
-33.70 mW from the sign-off of the release 1.0 run.
+drop adds to it. The README (Targets and results) gives 0.13% (1.51 mV) at
+33.76 mW from the sign-off of release 1.1.
 
 Views
 -----
@@ -393,29 +393,30 @@ their current figures and causes.
      - Miss
      - Figure
    * - base
-     - setup at the slow corner, APB readback
-     - -1.628 ns on 29 endpoints
+     - setup at the slow corner, row window to cost array
+     - -0.169 ns on 5 endpoints
    * - base
      - capacitance at the slow corner
-     - 17 pins, worst 359 fF for 300; coefficient macro outputs up to 89 fF for 64
+     - 2 pins, ``scan_in[8]`` 641.9 fF for 600 and a ring port read register
+       301.9 fF for 300
    * - base
      - register clock pin slew, typical corner
-     - 1,061 ps for 150 on 29 pins
+     - 280.5 ps for 150 on 18 ``pclk`` pins of the held APB fields
+   * - base
+     - ``clk`` skew at the slow corner
+     - 1.087 ns for 0.40
    * - base
      - ``A_CLK`` against its port registers (R10)
-     - 8 macros at the slow corner, 4 at the fast, worst 0.364 ns for 0.3
+     - 7 macros at the slow corner, 2 at the fast, worst 0.475 ns for 0.3
    * - ECO
-     - setup at the slow corner, the margin addition in the tracker
-     - -1.177 ns on 25 endpoints
-   * - ECO
-     - capacitance at the slow corner
-     - 17 pins, worst 365 fF for 300
-   * - ECO
-     - register clock pin slew, ``A_CLK`` (R10)
-     - as the base (1,062 ps on 29 pins)
+     - no ECO revision in release 1.1
+     - routing of the ECO ended with 8 Metal5 shorts; release 1.0's ECO
+       revision and its views remain the last ones
 
-Hold is met at every corner in both revisions, and neither has a slew miss. All
-figures are from the release 1.0 run (``make signoff`` on a clean checkout of
-commit d01401b).
+Hold is met at every corner and there is no slew miss. All figures are from
+the release 1.1 candidate (``runs/release-1.1.rst``), which has a base revision
+only. The ``scan_in[8]`` port drives its wire into the block, so the chip's
+driver for it should be able to take 0.65 pF.
 
-Both sets of views come from that run.
+The base revision's views come from that run, and the ECO revision's from
+release 1.0.

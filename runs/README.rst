@@ -213,6 +213,16 @@ figure not read.
      - -
      - -
 
+   * - release 1.1 candidate (make signoff beside the locked limits, two builds)
+     - ca3e611 (base), c328f8f (ECO)
+     - sign-off of the base; the ECO stopped at routing (8 shorts)
+     - -0.169 (sign-off)
+     - -0.345
+     - +0.049
+     - 20
+     - 0
+     - 642,920 cells, 3,307,272 die
+
 Records:
 
 - ``t1-first-placement.rst``: the stream request path and the cell count
@@ -244,3 +254,6 @@ Records:
 - ``t19-t21-tree-and-global-repair.rst``: the tree builder's settings, macro
   clock leaves, timing-driven placement, the ABC script, and repair on global
   routes
+- ``release-1.1.rst``: the release run of both revisions, the repeat of two
+  clean builds, the ECO forms that failed, and the figures
+- ``clock_leaves.png``: the clock nets of release 1.1 over the floorplan

@@ -202,3 +202,46 @@ route are on scan links (``SCD`` pins) and macro inputs, where a fresh route of
 the clock nets shifts the arrivals. The base run's route repair was stopped in
 its first reroute, after 24 minutes of detailed routing, when the release
 builds started. Its first figures are above.
+
+Layer capacitance of the estimate (t22)
+---------------------------------------
+
+The repair at global route and on the routed database reads estimated wires,
+and routed nets kept losing what it gained. The routed database of release
+1.1 (build B, before its route repair) was read net by net: the routed length
+on each layer times the platform's capacitance per um, against the extracted
+total of the slow SPEF, for the 12,759 nets with over 5 fF of wire::
+
+    estimated wire cap 340.5 pF, extracted 504.2 pF, ratio 1.48
+    nets with over 80% on Metal2: ratio 0.93
+    nets with over 80% on Metal3: ratio 1.08
+    nets with over 80% on Metal4: ratio 1.08
+    nets with over 80% on Metal5: ratio 2.33
+
+Metal5 carries the long west-east nets over the macros (1.05 m of the 2.48 m
+read), and the platform gives it half of Metal4's capacitance. Run m5b repeated
+release 1.1's global route and its repair from the same tree, with the
+capacitance per um set to 2.0e-4 pF on Metal5, 1.97e-4 on Metal3 and 1.80e-4
+on Metal4 (the ratios above), and routed it in detail at 4 threads. Its first
+try (m5) crashed in ``remove_buffers`` under global-route parasitics (signal
+11 in ``rsz::UnbufferMove::removeBuffer``), so m5b repairs without removing
+rebuffer chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global route, after two rounds
+     - Extracted after detailed routing
+   * - release 1.1, platform values
+     - -0.434 ns, TNS -7.1, slew 38, cap 10
+     - -2.742 ns, TNS -646.7 on 1,072 endpoints, slew 188, cap 58
+   * - m5b, corrected values
+     - -4.759 ns, TNS -296.5, slew 26, cap 6
+     - -4.169 ns, TNS -228.7 on 198 endpoints, slew 31, cap 8
+
+With the corrected values the global route reads what extraction later
+finds, where the platform's values hid over 600 ns of TNS. The repair did not
+converge in two rounds on them (-4.76 ns after the second fresh route), and the
+run went no further than the extraction, so it is not in the flow. It is the
+next change to the estimate.

@@ -16,6 +16,8 @@ COLOURS = [
 MACRO = (60, 60, 60)
 BACKGROUND = (255, 255, 255)
 CORE = (235, 235, 235)
+CLOCK_LEAF = (67, 147, 195)
+CLOCK_TREE = (178, 24, 43)
 
 
 def write_png(path, pixels, width, height):
@@ -35,6 +37,8 @@ def main():
     parser.add_argument("database")
     parser.add_argument("picture")
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--clocks", action="store_true",
+                        help="draw the clock nets over the macros and core instead of the cells")
     arguments = parser.parse_args()
 
     database = odb.dbDatabase.create()
@@ -56,7 +60,41 @@ def main():
             stop = (row * width + min(width, right)) * 3
             pixels[start:stop] = bytes(colour) * ((stop - start) // 3)
 
+    def point(iterm):
+        found, x, y = iterm.getAvgXY()
+        return int((x - die.xMin()) * scale), int((die.yMax() - y) * scale)
+
+    def line(start, end, colour):
+        (x0, y0), (x1, y1) = start, end
+        steps = max(abs(x1 - x0), abs(y1 - y0), 1)
+        for step in range(steps + 1):
+            x = x0 + (x1 - x0) * step // steps
+            y = y0 + (y1 - y0) * step // steps
+            if 0 <= x < width and 0 <= y < height:
+                pixels[(y * width + x) * 3:(y * width + x) * 3 + 3] = bytes(colour)
+
     fill(block.getCoreArea(), CORE)
+    if arguments.clocks:
+        # Leaf nets (loads all registers or macros) light, the rest of the tree dark, each drawn
+        # from its driver to every load.
+        for instance in block.getInsts():
+            if instance.getMaster().isBlock():
+                fill(instance.getBBox(), (190, 190, 190))
+        for net in block.getNets():
+            if net.getSigType() != "CLOCK":
+                continue
+            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+            loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+            if not drivers or not loads:
+                continue
+            leaf = all(load.getInst().getMaster().isSequential() or load.getInst().getMaster().isBlock()
+                       for load in loads)
+            colour = CLOCK_LEAF if leaf else CLOCK_TREE
+            for load in loads:
+                line(point(drivers[0]), point(load), colour)
+        write_png(arguments.picture, pixels, width, height)
+        print(f"{arguments.picture}: {width} x {height} pixels, clock nets")
+        return
     for instance in block.getInsts():
         master = instance.getMaster()
         if master.isFiller() or master.getType() == "CORE_WELLTAP":
