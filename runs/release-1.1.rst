@@ -189,8 +189,15 @@ and 118 nets were rerouted again. The step then stopped::
 All eight are shorts on Metal5 between one rerouted base net (``_09106_``) and
 the ``VDD`` and ``VSS`` straps of the macro grid along the bottom edge of N2,
 from x = 647 to 747 um at y = 880 to 886 um. Release 1.0's ECO routed clean on
-its own base. The repair of that one net (destroying its wires and routing it
-alone, as for router stops on untouched nets) was not tried in this session.
+its own base. A trial on build B's failed ECO database (``6_0_eco-failed.odb``)
+marked that one net as changed and ran ``eco_route_reroute`` once more, with the
+same guides among all nets and router settings::
+
+    [INFO FLW-0950] Rerouting 1 nets whose pins changed.
+    ECOFIX rerouted _09106_ violations 0 antenna 0
+
+That step is not yet in ``eco.tcl``, and the trial's database went no further
+(no fill, report, GDS or sign-off).
 
 There is therefore no ECO revision of release 1.1: no ECO sign-off, views or
 freeze check ran, and the ECO figures in ``runs/signoff.csv`` remain release
