@@ -324,33 +324,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# LAST VIOLATIONS
-# The router can leave a few shorts on one rerouted net (8 on Metal5 against the macro
-# grid's straps along N2 in release 1.1). The signal nets named in the last report are
-# routed once more on their own, which cleared those shorts in a trial.
-if {[drt::detailed_route_num_drvs] > 0} {
-  set report $::env(REPORTS_DIR)/6_0_eco_2_drc.rpt
-  if {![file exists $report]} { set report $::env(REPORTS_DIR)/6_0_eco_drc.rpt }
-  set channel [open $report]
-  set shorted [lsort -unique [regexp -all -inline {net:[^\s]+} [read $channel]]]
-  close $channel
-  eco_route_snapshot
-  foreach item $shorted {
-    set name [string range $item 4 end]
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
-      unset -nocomplain ::eco_route_pins($name)
-    }
-  }
-  set rerouted [lsort -unique [concat $rerouted [eco_route_reroute 6_0_eco_3 -droute_end_iter 64 -verbose 1]]]
-}
-
 set added [expr {[llength [$block getInsts]] - $base_cells + [llength $removed]}]
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0 || ![design_is_routed]} {
   orfs_write_db $::env(RESULTS_DIR)/6_0_eco-failed.odb
-  utl::error FLW 977 "The ECO ends with $violations routing violations or unrouted nets, see the 6_0_eco*_drc.rpt reports."
+  utl::error FLW 977 "The ECO ends with $violations routing violations or unrouted nets, see 6_0_eco_drc.rpt and 6_0_eco_2_drc.rpt."
 }
 
 # FILL
