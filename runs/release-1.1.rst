@@ -196,8 +196,13 @@ same guides among all nets and router settings::
     [INFO FLW-0950] Rerouting 1 nets whose pins changed.
     ECOFIX rerouted _09106_ violations 0 antenna 0
 
-That step is not yet in ``eco.tcl``, and the trial's database went no further
-(no fill, report, GDS or sign-off).
+The trial's database went no further (no fill, report, GDS or sign-off). The
+same step was then put in ``eco.tcl`` (commit 3832d39) for the signal nets of
+the last router report, and the ECO was run again in both clones. It rerouted
+``_09106_`` and still ended with the same 8 shorts
+(``[ERROR FLW-0977] The ECO ends with 8 routing violations``), in both builds
+alike, so the step was reverted. The trial's fresh session, which read the
+written database, is what differs, and why it matters was not found.
 
 There is therefore no ECO revision of release 1.1: no ECO sign-off, views or
 freeze check ran, and the ECO figures in ``runs/signoff.csv`` remain release
