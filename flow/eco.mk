@@ -45,6 +45,8 @@ eco-synth: eco-source
 	$(call eco_orfs,base_keep,$(ECO_SOURCE)/base_design.json) SYNTH_CANONICALIZE_TCL=$(abspath $(ECO_SOURCE))/keep.tcl synth
 
 # PATCHED DATABASE
+# eco.tcl patches, repairs and routes; eco_finish.tcl, in a session of its own, routes the
+# nets of the router's last violations again, checks, fills and writes 6_1_fill.odb.
 eco: eco-synth
 	@mkdir -p $(eco_results) $(eco_logs)
 	cp $(ECO_BASE)/6_final.odb $(eco_results)/6_0_base.odb
@@ -55,6 +57,8 @@ eco: eco-synth
 		2>&1 | tee $(eco_logs)/6_0_eco_diff.log
 	$(call eco_orfs,eco,$(ECO_SOURCE)/signoff_design.json) run RUN_SCRIPT=$(CURDIR)/$(library)/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco ECO_PATCH=$(abspath $(eco_results))/eco_patch.tcl
+	$(call eco_orfs,eco,$(ECO_SOURCE)/signoff_design.json) run RUN_SCRIPT=$(CURDIR)/$(library)/eco_finish.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_finish
 	$(call eco_orfs,eco,$(ECO_SOURCE)/signoff_design.json) do-6_report do-gds
 
 # FREEZE

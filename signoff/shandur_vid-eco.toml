@@ -21,11 +21,12 @@ keep = ["pins", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
 
 # ECO SIZE
-# Cells added and moved stay within 2% of the base's 39,451 synthesized cells (synth_cells of
-# the base's sign-off, run t17; the number changes only with the base RTL).
+# Cells added and moved stay within 2% of the base's 38,851 synthesized cells (synth_cells of
+# the base's sign-off, release 1.1 run; the number changes only with the base RTL and its
+# synthesis settings. Run t17 had 39,451, before the APB request start register).
 [[goal]]
 figure = "eco_cells_pct"
-value = "(cells_added + cells_moved) * 100.0 / 39451"
+value = "(cells_added + cells_moved) * 100.0 / 38851"
 max = 2.0
 
 # MODES

@@ -55,9 +55,9 @@ foreach cell $eco_cells {
 }
 
 # NEW REGISTERS
-# A new register takes the clock leaf of the nearest peer on its clock that has room under
-# the library's fanout limit, and enters the scan chain just ahead of its nearest peer, so
-# that the chain keeps to one clock.
+# A new register takes the clock leaf of a peer on its clock that has room under the
+# library's fanout limit and whose buffer is nearest to it, and enters the scan chain just
+# ahead of its nearest peer, so that the chain keeps to one clock.
 set fanout_limit 8
 foreach flop $eco_flops {
   lassign $flop name master x y pins peers
@@ -81,7 +81,14 @@ foreach flop $eco_flops {
         }
       }
     }
-    lassign [$peer getLocation] peer_x peer_y
+    # distance to the leaf's buffer, not to the peer: a leaf whose buffer stands beyond a
+    # stack from its registers (commit 22eff6b's trial) is routed over the macro
+    set leaf_buffer NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
+    }
+    if {$leaf_buffer eq "NULL"} continue
+    lassign [$leaf_buffer getLocation] peer_x peer_y
     set distance [expr {abs($peer_x - $x) + abs($peer_y - $y)}]
     if {$leaf eq "NULL" || $only_registers > $leaf_only
         || ($only_registers == $leaf_only && $distance < $nearest)} {
@@ -319,26 +326,17 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set rerouted [lsort -unique [concat $rerouted [eco_route_reroute 6_0_eco_2 -droute_end_iter 64 -verbose 1]]]
+set again [eco_route_reroute 6_0_eco_2 -droute_end_iter 64 -verbose 1]
+set rerouted [lsort -unique [concat $rerouted $again]]
+# the router's last report
+set last_report $::env(REPORTS_DIR)/[expr {[llength $again] ? "6_0_eco_2" : "6_0_eco"}]_drc.rpt
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
 set added [expr {[llength [$block getInsts]] - $base_cells + [llength $removed]}]
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]
-set violations [drt::detailed_route_num_drvs]
-if {$violations > 0 || ![design_is_routed]} {
-  orfs_write_db $::env(RESULTS_DIR)/6_0_eco-failed.odb
-  utl::error FLW 977 "The ECO ends with $violations routing violations or unrouted nets, see 6_0_eco_drc.rpt and 6_0_eco_2_drc.rpt."
-}
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-utl::info FLW 978 [format "ECO: %d cells added, %d swept, %d nets rerouted, %d antenna nets left, %d s." \
-  $added [llength $removed] [llength $rerouted] $antenna_nets [expr {[clock seconds] - $start}]]
+utl::info FLW 978 [format "ECO: %d cells added, %d swept, %d nets rerouted, %d s." \
+  $added [llength $removed] [llength $rerouted] [expr {[clock seconds] - $start}]]
 
 # FROZEN LIST
 # Sign-off compares the revision with the base's final database, and reads this list of the
@@ -363,3 +361,12 @@ foreach inst [$block getInsts] {
 puts $channel "\]"
 puts $channel {reason = "the sweep removes the gates whose loads moved to the patch, the new registers join existing clock leaves, and base cells that the repair resized move to fit"}
 close $channel
+
+# HAND-OVER
+# The routed revision goes to eco_finish.tcl, which runs in a session of its own, with the
+# router's last report. The router's violations there are routed again from a fresh session:
+# in release 1.1's ECO, one net kept 8 Metal5 shorts when it was routed once more in this
+# session, and lost them in a new one (runs/release-1.1.rst).
+file copy -force $last_report $::env(RESULTS_DIR)/6_0_eco_routed_drc.rpt
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco_routed.sdc

@@ -1,0 +1,253 @@
+# LAST VIOLATIONS
+# The routed and repaired base is fixed once more on its own extracted wires. The route
+# repair estimates every net that it changes from placement, and routing then gives those
+# nets their detours round the stacks: release 1.1 ended with setup -0.169 ns on 5 endpoints,
+# 2 capacitance misses and 18 register clock pins over the clock slew limit, none of which
+# the route repair's own estimate showed. Here every move is judged on extracted values:
+# no net is estimated (estimate_parasitics is never run), so a net keeps its extracted wire
+# when its driver is resized or a buffer is put beside its driver, and the short new net
+# between driver and buffer has pin loads only. The changed nets are routed again and the
+# result is extracted and reported.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_repair.odb 5_2_route_repair.sdc
+source $::env(VID_FLOW_DIR)/route.tcl
+source $::env(VID_FLOW_DIR)/eco_route.tcl
+source $::env(VID_FLOW_DIR)/repair.tcl
+set block [ord::get_db_block]
+set start [clock seconds]
+set summary [open $::env(REPORTS_DIR)/5_2_route_fix.rpt w]
+
+proc report_state {label} {
+  set line [format "%-9s slow max %6.3f %8.3f | fast min %6.3f | setup endpoints %d | hold endpoints %d | slew %d | cap %d | slow clock leaves %d" \
+    $label [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+    [sta::worst_slack -corner fast -min] [sta::endpoint_violation_count max] \
+    [sta::endpoint_violation_count min] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [llength [slow_clock_leaves]]]
+  puts $::summary $line
+  flush $::summary
+  utl::info FLW 964 $line
+}
+
+# PARASITICS
+foreach {corner spef} [eco_route_extract $::env(RESULTS_DIR)/5_2_route_repair.odb 5_2_route_fix_in] {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(VID_SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+# The resizer tells the global router of every cell that it resizes, and the router, never
+# run in this session, stopped with a segmentation fault in addDirtyNet. An incremental
+# start gives it its data; the changed nets are routed by eco_route_reroute all the same.
+global_route -start_incremental
+
+# CLOCK LEAVES
+# Sign-off holds register clock pins to 150 ps of slew at the typical corner. A leaf whose
+# registers see more than 140 ps at the slow corner drives a long wire: its buffer moves to
+# the mean of its registers, so that the long wire drives one buffer input instead.
+set clock_slew_limit 0.140
+proc slow_clock_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+    if {[get_property $pin slew_max_rise] > $::clock_slew_limit
+        || [get_property $pin slew_max_fall] > $::clock_slew_limit} {
+      lappend leaves [[$clock getNet] getName]
+    }
+  }
+  return [lsort -unique $leaves]
+}
+
+eco_route_snapshot
+foreach inst [$block getInsts] { set master_before([$inst getName]) [[$inst getMaster] getName] }
+report_state before
+set moved 0
+foreach name [slow_clock_leaves] {
+  set net [$block findNet $name]
+  set driver NULL
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+  }
+  if {$driver eq "NULL" || [$driver findITerm A] eq "NULL" || [$driver getPlacementStatus] ne "PLACED"} {
+    utl::error FLW 965 "Clock net $name with slow register clock pins has no movable buffer as its driver."
+  }
+  set box [$driver getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set to_x [expr {$sum_x / $loads - $width / 2}]
+  set to_y [expr {$sum_y / $loads - $height / 2}]
+  lassign [$driver getLocation] from_x from_y
+  $driver setLocation $to_x $to_y
+  utl::info FLW 966 [format "%s moved %.0f um to the mean of its %d loads." [$driver getName] \
+    [ord::dbu_to_microns [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]] $loads]
+  set moved_cell([$driver getName]) 1
+  incr moved
+}
+
+# A database name is a pattern to get_nets, and port nets such as scan_in[8] keep their
+# brackets unescaped, so that it matches nothing: a net is found through its first pin.
+proc sta_net {net} {
+  set nets {}
+  foreach iterm [$net getITerms] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set nets [get_nets -of_objects $pin]
+    break
+  }
+  if {[llength $nets] != 1} {
+    utl::error FLW 940 "Net [$net getName] is not found in the timing graph."
+  }
+  return $nets
+}
+
+# CAPACITANCE
+# A cell output over its limit takes the next drive strength of its function. A port, or a pin that no such cell serves, gets a buf_8 beside its driver,
+# which takes over the routed wire.
+proc cap_violators {} {
+  set pins {}
+  set report $::env(REPORTS_DIR)/5_2_route_fix_cap.rpt
+  report_check_types -max_capacitance -violators > $report
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+-\S+ \(VIOLATED\)} $line -> pin limit load]} {
+      lappend pins [list $pin $limit $load]
+    }
+  }
+  close $channel
+  return $pins
+}
+set resized_cap 0
+set buffered_cap 0
+foreach violator [cap_violators] {
+  lassign $violator name limit load
+  # The report names pins without escapes; the database escapes brackets in instance names.
+  set iterm NULL
+  set slash [string last / $name]
+  if {$slash > 0} {
+    set inst_name [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 944 "Capacitance miss on $name: no instance $inst_name."
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  } elseif {[$block findBTerm $name] eq "NULL"} {
+    utl::error FLW 945 "Capacitance miss on $name: no such port."
+  }
+  set done 0
+  if {$iterm ne "NULL"} {
+    set inst [$iterm getInst]
+    # The kit names drive strengths of one function <function>_<strength>, and a stronger one
+    # has a higher capacitance limit: the next strength up is taken. A pin that still misses
+    # after it is reported by the routed result below.
+    if {![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> family strength]} {
+      set family [[$inst getMaster] getName]
+      set strength 1000
+    }
+    set best ""
+    set best_strength 0
+    foreach cell [get_lib_cells -quiet */${family}_*] {
+      if {![regexp {_([0-9]+)$} [get_property $cell name] -> cell_strength]} continue
+      if {[get_property $cell name] ne "${family}_$cell_strength"} continue
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern [get_property $cell name]]} { set barred 1 }
+      }
+      if {$barred || $cell_strength <= $strength} continue
+      if {$best eq "" || $cell_strength < $best_strength} {
+        set best [get_property $cell name]
+        set best_strength $cell_strength
+      }
+    }
+    if {$best ne ""} {
+      utl::info FLW 967 "$name: [$inst getName] resized from [[$inst getMaster] getName] to $best for $load pF (limit $limit)."
+      replace_cell [get_cells [$inst getName]] $best
+      incr resized_cap
+      set done 1
+    }
+  }
+  if {!$done} {
+    if {$iterm eq "NULL"} {
+      set bterm [$block findBTerm $name]
+      set net [$bterm getNet]
+      set x [[$bterm getBBox] xMin]
+      set y [[$bterm getBBox] yMin]
+    } else {
+      set net [$iterm getNet]
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    utl::info FLW 968 "$name: buf_8 beside its driver for $load pF (limit $limit)."
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [sta_net $net] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name last_cap_$buffered_cap -net_name last_cap_net_$buffered_cap
+    incr buffered_cap
+  }
+}
+
+# SETUP
+# Sizing keeps each net's extracted wire, so the resizer's own view of a path is the routed
+# one. Buffers are not inserted here: a trial that put a buf_8 beside the weak driver of a
+# long wire and took it out again where it gained nothing stopped in the global router
+# (GRT-0703, removing the buffer).
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup" -skip_last_gasp -verbose
+report_state fixed
+if {[sta::worst_slack -corner fast -min] < 0} {
+  repair_timing -hold -hold_margin 0.02 -verbose
+  report_state hold
+}
+
+# LEGALISATION
+# Cells that this stage left alone are locked, so that only new, resized and moved cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[info exists moved_cell($name)] || ![info exists master_before($name)]
+      || $master_before($name) ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# ROUTING
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set rerouted [eco_route_reroute 5_2_route_fix -droute_end_iter 64 -verbose 1]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts $summary [format "moved %d clock leaf buffers | resized %d and buffered %d capacitance misses | rerouted %d nets | %d s" \
+  $moved $resized_cap $buffered_cap [llength $rerouted] [expr {[clock seconds] - $start}]]
+close $summary
+
+# HAND-OVER
+# last_fix_finish.tcl routes the nets of any router violation again in a new session (see
+# eco_finish.tcl for why), extracts the result and reports it.
+if {[llength $rerouted]} {
+  file copy -force $::env(REPORTS_DIR)/5_2_route_fix_drc.rpt $::env(RESULTS_DIR)/5_2_route_fix_routed_drc.rpt
+} else {
+  close [open $::env(RESULTS_DIR)/5_2_route_fix_routed_drc.rpt w]
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_fix_routed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_2_route_fix_routed.sdc
