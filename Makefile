@@ -46,12 +46,15 @@ $(repaired_results)/5_2_route_repair.odb: $(base_results)/5_2_route.odb $(FLOW_D
 		RUN_LOG_NAME_STEM=5_2_route_repair
 
 # LAST VIOLATIONS
-# The repaired database is fixed once more on its own extracted wires (last_fix.tcl), and the
-# router's violations are routed again in a new session (last_fix_finish.tcl).
+# The repaired database is fixed once more on its own extracted wires (last_fix.tcl), the nets
+# that it changed are routed in a new session (last_fix_route.tcl), and the router's
+# violations are routed again in another (last_fix_finish.tcl).
 $(repaired_results)/5_2_route.odb: $(repaired_results)/5_2_route_repair.odb $(FLOW_DIR)/stamps/fix
 	rm -f $(repaired_results)/5_2_route_fix*.odb $(repaired_results)/5_3_fillcell.odb
 	$(orfs) FLOW_VARIANT=repaired run RUN_SCRIPT=$(CURDIR)/$(library)/last_fix.tcl \
 		RUN_LOG_NAME_STEM=5_2_route_fix
+	$(orfs) FLOW_VARIANT=repaired run RUN_SCRIPT=$(CURDIR)/$(library)/last_fix_route.tcl \
+		RUN_LOG_NAME_STEM=5_2_route_fix_route
 	$(orfs) FLOW_VARIANT=repaired run RUN_SCRIPT=$(CURDIR)/$(library)/last_fix_finish.tcl \
 		RUN_LOG_NAME_STEM=5_2_route_fix_finish
 	cp $(repaired_results)/5_2_route_fix.odb $@
@@ -73,7 +76,7 @@ stamps:
 		route=ROUTING $(addprefix $(library)/,route.tcl global_route.tcl global_repair.tcl repair.tcl) \
 		detail= $(library)/route.tcl \
 		repair= $(addprefix $(library)/,route.tcl route_repair.tcl eco_route.tcl repair.tcl) \
-		fix= $(addprefix $(library)/,route.tcl last_fix.tcl last_fix_finish.tcl violations.tcl eco_route.tcl repair.tcl) \
+		fix= $(addprefix $(library)/,route.tcl last_fix.tcl last_fix_route.tcl last_fix_finish.tcl violations.tcl eco_route.tcl repair.tcl) \
 		final=GDS
 
 # CI

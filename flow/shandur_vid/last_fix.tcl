@@ -197,10 +197,41 @@ foreach violator [cap_violators] {
 
 # SETUP
 # Sizing keeps each net's extracted wire, so the resizer's own view of a path is the routed
-# one. Buffers are not inserted here: a trial that put a buf_8 beside the weak driver of a
-# long wire and took it out again where it gained nothing stopped in the global router
-# (GRT-0703, removing the buffer).
+# one. Then a weak driver on a path that still misses, whose output slews over 0.5 ns at the
+# slow corner, gets a buf_8 beside it: after rerouting, the driver sees a short net and the
+# buffer drives the long wire. insert_buffer leaves the extracted wire on the driver's side
+# until the nets are routed again, so this session cannot judge these buffers: the routed
+# result below does (a trial that judged and removed them here stopped in the global router
+# with GRT-0703).
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup" -skip_last_gasp -verbose
+report_state sized
+set buffered 0
+array set driven {}
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    if {[get_property $pin slew_max_rise] <= 0.5 && [get_property $pin slew_max_fall] <= 0.5} continue
+    set cell [get_property $pin full_name]
+    set slash [string last / $cell]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $cell 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} continue
+    if {[lsearch -exact {sg13g2_buf_8 sg13g2_buf_16} [$master getName]] >= 0} continue
+    set iterm [$inst findITerm [string range $cell [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    if {[info exists driven([$net getName])] || [llength [$net getBTerms]]} continue
+    set driven([$net getName]) 1
+    lassign [$inst getLocation] x y
+    utl::info FLW 942 [format "buf_8 beside %s, whose output slews %.2f ns on a failing path." \
+      [$inst getName] [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [sta_net $net] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name last_drive_$buffered -net_name last_drive_net_$buffered
+    incr buffered
+  }
+}
 report_state fixed
 if {[sta::worst_slack -corner fast -min] < 0} {
   repair_timing -hold -hold_margin 0.02 -verbose
@@ -225,29 +256,17 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# ROUTING
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set rerouted [eco_route_reroute 5_2_route_fix -droute_end_iter 64 -verbose 1]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-puts $summary [format "moved %d clock leaf buffers | resized %d and buffered %d capacitance misses | rerouted %d nets | %d s" \
-  $moved $resized_cap $buffered_cap [llength $rerouted] [expr {[clock seconds] - $start}]]
-close $summary
-
 # HAND-OVER
-# last_fix_finish.tcl routes the nets of any router violation again in a new session (see
-# eco_finish.tcl for why), extracts the result and reports it.
-if {[llength $rerouted]} {
-  file copy -force $::env(REPORTS_DIR)/5_2_route_fix_drc.rpt $::env(RESULTS_DIR)/5_2_route_fix_routed_drc.rpt
-} else {
-  close [open $::env(RESULTS_DIR)/5_2_route_fix_routed_drc.rpt w]
-}
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_fix_routed.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_2_route_fix_routed.sdc
+# The resizer needed the incremental global route started (above), and antenna repair in a
+# session so started rewrote the guides of most nets: a trial's next detailed route began
+# with 17,105 violations. The changed nets are therefore routed in a session of their own
+# (last_fix_route.tcl), which reads their names from this list.
+set touched [eco_route_touched]
+set channel [open $::env(RESULTS_DIR)/5_2_route_fix_nets.txt w]
+puts $channel [join $touched \n]
+close $channel
+puts $summary [format "moved %d clock leaf buffers | resized %d and buffered %d capacitance misses | %d setup buffers | %d nets to route again | %d s" \
+  $moved $resized_cap $buffered_cap $buffered [llength $touched] [expr {[clock seconds] - $start}]]
+close $summary
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_fix_edited.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_2_route_fix_edited.sdc

@@ -1,0 +1,43 @@
+# After last_fix.tcl, in a session of its own: the nets that it changed are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_fix_edited.odb 5_2_route_fix_edited.sdc
+source $::env(VID_FLOW_DIR)/route.tcl
+source $::env(VID_FLOW_DIR)/eco_route.tcl
+set block [ord::get_db_block]
+set summary [open $::env(REPORTS_DIR)/5_2_route_fix.rpt a]
+
+set channel [open $::env(RESULTS_DIR)/5_2_route_fix_nets.txt]
+set names [split [string trim [read $channel]] \n]
+close $channel
+eco_route_snapshot
+foreach name $names {
+  if {![info exists ::eco_route_pins($name)]} {
+    utl::error FLW 946 "Net $name of the list is not in the database."
+  }
+  unset ::eco_route_pins($name)
+}
+# Every cell is locked while the diodes of the antenna repair find their sites.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set rerouted [eco_route_reroute 5_2_route_fix -droute_end_iter 64 -verbose 1]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts $summary "rerouted [llength $rerouted] nets"
+close $summary
+
+# HAND-OVER
+# last_fix_finish.tcl routes the nets of any router violation again in a new session (see
+# eco_finish.tcl for why), extracts the result and reports it.
+if {[llength $rerouted]} {
+  file copy -force $::env(REPORTS_DIR)/5_2_route_fix_drc.rpt $::env(RESULTS_DIR)/5_2_route_fix_routed_drc.rpt
+} else {
+  close [open $::env(RESULTS_DIR)/5_2_route_fix_routed_drc.rpt w]
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_fix_routed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_2_route_fix_routed.sdc
