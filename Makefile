@@ -38,6 +38,7 @@ synth floorplan place cts grt route: stamps
 # finishes and streams. The base variant keeps the flow's own routing.
 base_results := $(FLOW_DIR)/results/ihp-sg13g2/shandur_vid/base
 repaired_results := $(FLOW_DIR)/results/ihp-sg13g2/shandur_vid/repaired
+fix_passes := 1 2
 
 $(repaired_results)/5_2_route_repair.odb: $(base_results)/5_2_route.odb $(FLOW_DIR)/stamps/repair
 	rm -rf $(repaired_results) && mkdir -p $(repaired_results)
@@ -48,16 +49,16 @@ $(repaired_results)/5_2_route_repair.odb: $(base_results)/5_2_route.odb $(FLOW_D
 # LAST VIOLATIONS
 # The repaired database is fixed once more on its own extracted wires (last_fix.tcl), the nets
 # that it changed are routed in a new session (last_fix_route.tcl), and the router's
-# violations are routed again in another (last_fix_finish.tcl).
+# violations are routed again in another (last_fix_finish.tcl). Each pass starts from the last.
 $(repaired_results)/5_2_route.odb: $(repaired_results)/5_2_route_repair.odb $(FLOW_DIR)/stamps/fix
-	rm -f $(repaired_results)/5_2_route_fix*.odb $(repaired_results)/5_3_fillcell.odb
-	$(orfs) FLOW_VARIANT=repaired run RUN_SCRIPT=$(CURDIR)/$(library)/last_fix.tcl \
-		RUN_LOG_NAME_STEM=5_2_route_fix
-	$(orfs) FLOW_VARIANT=repaired run RUN_SCRIPT=$(CURDIR)/$(library)/last_fix_route.tcl \
-		RUN_LOG_NAME_STEM=5_2_route_fix_route
-	$(orfs) FLOW_VARIANT=repaired run RUN_SCRIPT=$(CURDIR)/$(library)/last_fix_finish.tcl \
-		RUN_LOG_NAME_STEM=5_2_route_fix_finish
-	cp $(repaired_results)/5_2_route_fix.odb $@
+	rm -f $(repaired_results)/5_2_route_fix* $(repaired_results)/5_3_fillcell.odb
+	for pass in $(fix_passes); do \
+		for step in last_fix last_fix_route last_fix_finish; do \
+			$(orfs) FLOW_VARIANT=repaired VID_FIX_PASS=$$pass run RUN_SCRIPT=$(CURDIR)/$(library)/$$step.tcl \
+				RUN_LOG_NAME_STEM=5_2_route_fix$${pass}$${step#last_fix} || exit 1; \
+		done; \
+	done
+	cp $(repaired_results)/5_2_route_fix$(lastword $(fix_passes)).odb $@
 
 final: route
 	$(MAKE) --no-print-directory $(repaired_results)/5_2_route.odb

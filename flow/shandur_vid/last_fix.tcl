@@ -8,14 +8,22 @@
 # when its driver is resized or a buffer is put beside its driver, and the short new net
 # between driver and buffer has pin loads only. The changed nets are routed again and the
 # result is extracted and reported.
+#
+# The stage runs in passes (VID_FIX_PASS 1, 2, ...), each from the last one's result, since
+# a pass cannot see what its own changes do until they are routed: in a trial, pass 1 met
+# setup (+0.046 ns) and capacitance, but the moved clock leaves gave 18 hold misses at the
+# fast corner (-0.099 ns) that pass 2 repairs.
+set pass $::env(VID_FIX_PASS)
+set stem 5_2_route_fix$pass
+set input [expr {$pass == 1 ? "5_2_route_repair" : "5_2_route_fix[expr {$pass - 1}]"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_repair.odb 5_2_route_repair.sdc
+load_design $input.odb $input.sdc
 source $::env(VID_FLOW_DIR)/route.tcl
 source $::env(VID_FLOW_DIR)/eco_route.tcl
 source $::env(VID_FLOW_DIR)/repair.tcl
 set block [ord::get_db_block]
 set start [clock seconds]
-set summary [open $::env(REPORTS_DIR)/5_2_route_fix.rpt w]
+set summary [open $::env(REPORTS_DIR)/${stem}.rpt w]
 
 proc report_state {label} {
   set line [format "%-9s slow max %6.3f %8.3f | fast min %6.3f | setup endpoints %d | hold endpoints %d | slew %d | cap %d | slow clock leaves %d" \
@@ -29,7 +37,7 @@ proc report_state {label} {
 }
 
 # PARASITICS
-foreach {corner spef} [eco_route_extract $::env(RESULTS_DIR)/5_2_route_repair.odb 5_2_route_fix_in] {
+foreach {corner spef} [eco_route_extract $::env(RESULTS_DIR)/$input.odb ${stem}_in] {
   read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
@@ -90,6 +98,8 @@ foreach name [slow_clock_leaves] {
   set to_x [expr {$sum_x / $loads - $width / 2}]
   set to_y [expr {$sum_y / $loads - $height / 2}]
   lassign [$driver getLocation] from_x from_y
+  # a buffer already beside its registers (moved by an earlier pass) stays
+  if {[ord::dbu_to_microns [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]] < 20} continue
   $driver setLocation $to_x $to_y
   utl::info FLW 966 [format "%s moved %.0f um to the mean of its %d loads." [$driver getName] \
     [ord::dbu_to_microns [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]] $loads]
@@ -117,7 +127,7 @@ proc sta_net {net} {
 # which takes over the routed wire.
 proc cap_violators {} {
   set pins {}
-  set report $::env(REPORTS_DIR)/5_2_route_fix_cap.rpt
+  set report $::env(REPORTS_DIR)/${stem}_cap.rpt
   report_check_types -max_capacitance -violators > $report
   set channel [open $report]
   while {[gets $channel line] >= 0} {
@@ -233,8 +243,11 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group
   }
 }
 report_state fixed
-if {[sta::worst_slack -corner fast -min] < 0} {
-  repair_timing -hold -hold_margin 0.02 -verbose
+# HOLD
+# Hold buffers go beside the loads, whose new nets are short, so that this session's view of
+# them holds until they are routed.
+if {[sta::worst_slack -corner fast -min] < 0.02} {
+  repair_timing -hold -hold_margin 0.03 -verbose
   report_state hold
 }
 
@@ -262,11 +275,11 @@ global_connect
 # with 17,105 violations. The changed nets are therefore routed in a session of their own
 # (last_fix_route.tcl), which reads their names from this list.
 set touched [eco_route_touched]
-set channel [open $::env(RESULTS_DIR)/5_2_route_fix_nets.txt w]
+set channel [open $::env(RESULTS_DIR)/${stem}_nets.txt w]
 puts $channel [join $touched \n]
 close $channel
 puts $summary [format "moved %d clock leaf buffers | resized %d and buffered %d capacitance misses | %d setup buffers | %d nets to route again | %d s" \
   $moved $resized_cap $buffered_cap $buffered [llength $touched] [expr {[clock seconds] - $start}]]
 close $summary
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_fix_edited.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_2_route_fix_edited.sdc
+orfs_write_db $::env(RESULTS_DIR)/${stem}_edited.odb
+orfs_write_sdc $::env(RESULTS_DIR)/${stem}_edited.sdc

@@ -1,36 +1,37 @@
 # After last_fix.tcl, in a session of its own: the signal nets named in the router's last
 # report are routed again (a new session cleared shorts that a second route in the editing
 # session kept, see eco_finish.tcl), and the result is extracted, reported and written.
+set stem 5_2_route_fix$::env(VID_FIX_PASS)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_fix_routed.odb 5_2_route_fix_routed.sdc
+load_design ${stem}_routed.odb ${stem}_routed.sdc
 source $::env(VID_FLOW_DIR)/route.tcl
 source $::env(VID_FLOW_DIR)/eco_route.tcl
 source $::env(VID_FLOW_DIR)/violations.tcl
 set block [ord::get_db_block]
-set summary [open $::env(REPORTS_DIR)/5_2_route_fix.rpt a]
+set summary [open $::env(REPORTS_DIR)/${stem}.rpt a]
 
-lassign [eco_route_violating_nets $::env(RESULTS_DIR)/5_2_route_fix_routed_drc.rpt] count nets
+lassign [eco_route_violating_nets $::env(RESULTS_DIR)/${stem}_routed_drc.rpt] count nets
 set violations 0
 if {$count > 0} {
   eco_route_snapshot
   foreach name $nets {
     unset ::eco_route_pins($name)
   }
-  set rerouted [eco_route_reroute 5_2_route_fix_again -droute_end_iter 64 -verbose 1]
+  set rerouted [eco_route_reroute ${stem}_again -droute_end_iter 64 -verbose 1]
   set violations [drt::detailed_route_num_drvs]
   puts $summary "routed [llength $rerouted] nets of $count violations again: $violations left"
 }
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_2_route_fix_antennas.log]
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log]
 if {$violations > 0 || $antenna_nets > 0 || ![design_is_routed]} {
   close $summary
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route_fix-failed.odb
+  orfs_write_db $::env(RESULTS_DIR)/${stem}-failed.odb
   utl::error FLW 943 "Routing ended with $violations violations, $antenna_nets antenna nets or open nets."
 }
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_fix.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_2_route_fix.sdc
+orfs_write_db $::env(RESULTS_DIR)/${stem}.odb
+orfs_write_sdc $::env(RESULTS_DIR)/${stem}.sdc
 
 # RESULT ON EXTRACTED WIRES
-foreach {corner spef} [eco_route_extract $::env(RESULTS_DIR)/5_2_route_fix.odb 5_2_route_fix] {
+foreach {corner spef} [eco_route_extract $::env(RESULTS_DIR)/${stem}.odb ${stem}] {
   read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1

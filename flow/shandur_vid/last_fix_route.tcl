@@ -1,12 +1,13 @@
 # After last_fix.tcl, in a session of its own: the nets that it changed are routed again.
+set stem 5_2_route_fix$::env(VID_FIX_PASS)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_fix_edited.odb 5_2_route_fix_edited.sdc
+load_design ${stem}_edited.odb ${stem}_edited.sdc
 source $::env(VID_FLOW_DIR)/route.tcl
 source $::env(VID_FLOW_DIR)/eco_route.tcl
 set block [ord::get_db_block]
-set summary [open $::env(REPORTS_DIR)/5_2_route_fix.rpt a]
+set summary [open $::env(REPORTS_DIR)/${stem}.rpt a]
 
-set channel [open $::env(RESULTS_DIR)/5_2_route_fix_nets.txt]
+set channel [open $::env(RESULTS_DIR)/${stem}_nets.txt]
 set names [split [string trim [read $channel]] \n]
 close $channel
 eco_route_snapshot
@@ -24,7 +25,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set rerouted [eco_route_reroute 5_2_route_fix -droute_end_iter 64 -verbose 1]
+set rerouted [eco_route_reroute ${stem} -droute_end_iter 64 -verbose 1]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -35,9 +36,9 @@ close $summary
 # last_fix_finish.tcl routes the nets of any router violation again in a new session (see
 # eco_finish.tcl for why), extracts the result and reports it.
 if {[llength $rerouted]} {
-  file copy -force $::env(REPORTS_DIR)/5_2_route_fix_drc.rpt $::env(RESULTS_DIR)/5_2_route_fix_routed_drc.rpt
+  file copy -force $::env(REPORTS_DIR)/${stem}_drc.rpt $::env(RESULTS_DIR)/${stem}_routed_drc.rpt
 } else {
-  close [open $::env(RESULTS_DIR)/5_2_route_fix_routed_drc.rpt w]
+  close [open $::env(RESULTS_DIR)/${stem}_routed_drc.rpt w]
 }
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_fix_routed.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_2_route_fix_routed.sdc
+orfs_write_db $::env(RESULTS_DIR)/${stem}_routed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/${stem}_routed.sdc
