@@ -127,7 +127,7 @@ proc sta_net {net} {
 # which takes over the routed wire.
 proc cap_violators {} {
   set pins {}
-  set report $::env(REPORTS_DIR)/${stem}_cap.rpt
+  set report $::env(REPORTS_DIR)/${::stem}_cap.rpt
   report_check_types -max_capacitance -violators > $report
   set channel [open $report]
   while {[gets $channel line] >= 0} {
