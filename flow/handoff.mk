@@ -90,6 +90,8 @@ signoff_step = start=$$SECONDS; \
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@$(call signoff_step,flow)
+	@# without a finished flow the lanes would judge an older database
+	@if grep -q '^flow .*FAILED' $(SIGNOFF_LOGS)/summary; then cat $(SIGNOFF_LOGS)/summary; exit 1; fi
 	@$(MAKE) --no-print-directory -j2 signoff-lanes
 	@echo "=== sign-off steps, logs in $(SIGNOFF_LOGS)"
 	@cat $(SIGNOFF_LOGS)/summary
