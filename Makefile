@@ -62,7 +62,10 @@ $(repaired_results)/5_2_route.odb: $(repaired_results)/5_2_route_repair.odb $(FL
 
 final: route
 	$(MAKE) --no-print-directory $(repaired_results)/5_2_route.odb
-	$(orfs) FLOW_VARIANT=repaired do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	@# one target a call, so that make -j cannot start one before the last has written its files
+	for target in do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds; do \
+		$(orfs) FLOW_VARIANT=repaired $$target || exit 1; \
+	done
 
 # STAMPS
 # build may be a link whose target is gone on a fresh machine, so make its target first.

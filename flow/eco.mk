@@ -59,7 +59,10 @@ eco: eco-synth
 		RUN_LOG_NAME_STEM=6_0_eco ECO_PATCH=$(abspath $(eco_results))/eco_patch.tcl
 	$(call eco_orfs,eco,$(ECO_SOURCE)/signoff_design.json) run RUN_SCRIPT=$(CURDIR)/$(library)/eco_finish.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_finish
-	$(call eco_orfs,eco,$(ECO_SOURCE)/signoff_design.json) do-6_report do-gds
+	@# one after the other: under make -j (the lanes of make signoff) the GDS merge started
+	@# before the report had written 6_final.def
+	$(call eco_orfs,eco,$(ECO_SOURCE)/signoff_design.json) do-6_report
+	$(call eco_orfs,eco,$(ECO_SOURCE)/signoff_design.json) do-gds
 
 # FREEZE
 # New registers must hang on clock leaves of the base, with no clock cell added or moved.
