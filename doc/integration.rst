@@ -321,8 +321,8 @@ so the chip's TopMetal2 grid can meet them anywhere along it.
 The static drop inside the block may take at most 2% of the supply on each rail,
 at the sustained workload's power, with the block fed at its TopMetal1 pins.
 That limit is the specification's and is the block's share, so the chip's own
-drop adds to it. The README (Targets and results) gives 0.13% (1.51 mV) at
-33.76 mW from the sign-off of release 1.1.
+drop adds to it. The README (Targets and results) gives 0.153% (1.84 mV) at
+33.78 mW from the sign-off of release 1.2.
 
 Views
 -----
@@ -382,7 +382,10 @@ from an older floorplan.
 Open items
 ----------
 
-The block is not signed off. The list of open misses comes from
+The base revision of release 1.2 is signed off (SIGNOFF PASS, 29 checks,
+``runs/release-1.2.rst``): setup +0.049 ns and hold +0.026 ns at their worst
+corners, no slew, capacitance or fanout miss, register clock pins at most
+101.2 ps. The ECO revision is not signed off. The list of open misses comes from
 ``signoff/pending`` and the README's table (Targets and results), which hold
 their current figures and causes.
 
@@ -393,30 +396,22 @@ their current figures and causes.
      - Miss
      - Figure
    * - base
-     - setup at the slow corner, row window to cost array
-     - -0.169 ns on 5 endpoints
+     - ``clk`` skew at the slow corner (the project's own target)
+     - 1.120 ns for 0.40
    * - base
-     - capacitance at the slow corner
-     - 2 pins, ``scan_in[8]`` 641.9 fF for 600 and a ring port read register
-       301.9 fF for 300
-   * - base
-     - register clock pin slew, typical corner
-     - 280.5 ps for 150 on 18 ``pclk`` pins of the held APB fields
-   * - base
-     - ``clk`` skew at the slow corner
-     - 1.087 ns for 0.40
-   * - base
-     - ``A_CLK`` against its port registers (R10)
-     - 7 macros at the slow corner, 2 at the fast, worst 0.475 ns for 0.3
+     - ``A_CLK`` against its port registers (R10, the project's own target)
+     - 8 macros at the slow corner, 2 at the fast, worst 0.475 ns for 0.3
    * - ECO
-     - no ECO revision in release 1.1
-     - routing of the ECO ended with 8 Metal5 shorts; release 1.0's ECO
-       revision and its views remain the last ones
+     - setup at the slow corner, the patch's margin path in the tracker
+     - -1.695 ns on 21 endpoints
+   * - ECO
+     - capacitance at the slow corner
+     - 2 pins, a buffer at 336 fF and a ring port read register at 305.8 fF,
+       both for 300
 
-Hold is met at every corner and there is no slew miss. All figures are from
-the release 1.1 candidate (``runs/release-1.1.rst``), which has a base revision
-only. The ``scan_in[8]`` port drives its wire into the block, so the chip's
-driver for it should be able to take 0.65 pF.
+The clock figures are the project's targets for the tree, not sign-off's:
+sign-off's port skew (0.174 ns for ``clk``, 0.217 ns for ``pclk``, slow) and
+clock pin slew pass. The ``scan_in[8]`` port now drives a buffer beside the
+port, so the chip's driver sees that buffer and a short wire.
 
-The base revision's views come from that run, and the ECO revision's from
-release 1.0.
+The views of both revisions come from release 1.2.

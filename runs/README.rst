@@ -222,6 +222,33 @@ figure not read.
      - 20
      - 0
      - 642,920 cells, 3,307,272 die
+   * - t23 (leaf buffers moved to their registers at the tree)
+     - 4788ced (scratch)
+     - clock tree, estimate only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - t25 (last-violation stage, two passes, on release 1.1's base)
+     - 5986018
+     - routed, extracted
+     - +0.045 (own extraction)
+     - 0
+     - +0.031
+     - -
+     - 0
+     - -
+   * - release 1.2 (base of t25; ECO on it)
+     - 5986018 (flow), f5841d5 (sign-off)
+     - sign-off of the base: SIGNOFF PASS
+     - +0.049 (sign-off)
+     - 0
+     - +0.026
+     - 20
+     - 0
+     - 643,504 cells, 3,307,272 die
 
 Records:
 
@@ -257,3 +284,6 @@ Records:
 - ``release-1.1.rst``: the release run of both revisions, the repeat of two
   clean builds, the ECO forms that failed, and the figures
 - ``clock_leaves.png``: the clock nets of release 1.1 over the floorplan
+- ``t23-t25-last-violations.rst``: leaf buffers at the tree, repair on extracted
+  wires alone, and the last-violation stage on the routed base
+- ``release-1.2.rst``: the base signed off, and the ECO revision on it
