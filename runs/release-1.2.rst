@@ -103,6 +103,15 @@ read on a fresh extraction of each pass's result)::
     pass 1 routed  slow max  0.046 | fast min -0.099 | setup endpoints 0 | hold endpoints 18 | slew 0 | cap 0
     pass 2 routed  slow max  0.045 | fast min  0.031 | setup endpoints 0 | hold endpoints 0 | slew 0 | cap 0
 
+The base was then signed off once more with the release bars
+(``signoff run signoff/shandur_vid.toml -j 7 --out build/signoff-release
+--release``, at commit 9e59e35 with the figures of ``runs/signoff.csv`` as
+committed in 415756e), where nothing may be open and the record check compares
+the figures with ``runs/signoff.csv``::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS shandur_vid: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Sign-off read +0.049 ns and +0.026 ns on its own extraction. The stage moved the
 buffers of 8 slow clock leaves to their registers (four ``pclk`` leaves of the
 APB registers at the north edge, 411 to 563 um), resized one register, put a
