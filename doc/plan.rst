@@ -715,10 +715,16 @@ The ECO revision adds a margin in TRACK[15:8] and changes the tie rule.
 The penalised minimum still decides: the winner is the candidate with the lowest
 score under the new tie rule, and it stands only if it is ``p`` or passes the
 margin test. Otherwise ``p`` stays. In ``w[p]`` this makes the offset
-``max(penalty, margin)``, formed in the tracker from the band's copies of the
-penalty and the margin, qualifies each equal output against ``p`` by
-``margin < penalty``, and changes the tie constants. The loop and the floorplan
-do not change. Forming the offset and the flag ahead of the copy registers, which
-would keep them out of the score path, was tried three times and not kept (run
-record of release 1.1). The RTL change is the patch in eco/, and the revision is made from the routed
+``max(penalty, margin)``, qualifies each equal output against ``p`` by
+``margin < penalty``, and changes the tie constants. The offset and the flag are
+registered where TRACK is written, in the north channel, and the band's copy
+register of the penalty carries the offset while one more copies the flag, so
+the tracker's score path is the base's and the effect comes in the same cycle
+as the penalty's. Both new registers reset to 0: the offset is held as its
+difference from the reset penalty (``^ 8'h10``) and the flag inverted, since the
+ECO's patch script cannot add a register that resets to 1. The loop and the
+floorplan do not change. Release 1.0's form, which formed the offset and the flag
+in the tracker from the band's copies of the penalty and the margin, missed setup
+in the score path (release 1.2 run: -1.695 ns).
+The RTL change is the patch in eco/, and the revision is made from the routed
 base database by a script.
