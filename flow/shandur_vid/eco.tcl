@@ -55,50 +55,97 @@ foreach cell $eco_cells {
 }
 
 # NEW REGISTERS
-# A new register takes the clock leaf of a peer on its clock that has room under the
-# library's fanout limit and whose buffer is nearest to it, and enters the scan chain just
-# ahead of its nearest peer, so that the chain keeps to one clock.
+# A new register takes a clock leaf of its peers' clock that has room under the library's
+# fanout limit, and enters the scan chain just ahead of its nearest peer, so that the chain
+# keeps to one clock. The leaves are the peers' own and every other leaf that the tree
+# builder made under the same root net (clknet_leaf_<n>_<root>), since they are balanced
+# alike. Preferred, in this order: a leaf whose buffer is not behind a macro as seen from the
+# register, a leaf that drives registers only, and the nearest pin. In the trial of the
+# new ECO form, eight new registers stood in the north channel and the nearest buffers with
+# room were below the north stack: the leaf's new wire crossed the stack over its Metal5
+# straps and kept 6 shorts after every reroute.
 set fanout_limit 8
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+# whether the straight line between two points runs through a macro, sampled every 5 um
+# (a macro is 118 um high or more)
+proc behind_macro {x0 y0 x1 y1} {
+  set steps [expr {max(1, int((abs($x1 - $x0) + abs($y1 - $y0)) / 5000))}]
+  for {set i 0} {$i <= $steps} {incr i} {
+    set x [expr {$x0 + ($x1 - $x0) * $i / double($steps)}]
+    set y [expr {$y0 + ($y1 - $y0) * $i / double($steps)}]
+    foreach box $::macro_boxes {
+      lassign $box x_min y_min x_max y_max
+      if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} { return 1 }
+    }
+  }
+  return 0
+}
+array set leaves_of_root {}
+foreach net [$block getNets] {
+  if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} {
+    lappend leaves_of_root($root) $net
+  }
+}
 foreach flop $eco_flops {
   lassign $flop name master x y pins peers
   set register [new_cell $name $master $x $y $pins]
 
-  # A leaf drives registers only. A peer on a net that also drives clock buffers is taken
-  # only where no peer's net is a leaf.
-  set leaf NULL
-  set nearest 0
-  set leaf_only 0
+  set candidates {}
   foreach peer_name $peers {
-    set peer [$block findInst $peer_name]
-    set net [[$peer findITerm CLK] getNet]
+    set net [[[$block findInst $peer_name] findITerm CLK] getNet]
+    lappend candidates $net
+    if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} {
+      set candidates [concat $candidates $leaves_of_root($root)]
+    }
+  }
+  # A leaf drives registers only. A net that also drives clock buffers is taken only where
+  # no leaf has room. The candidates are sorted by that, then by the distance to the leaf's
+  # nearest pin and by name, so that the order does not depend on handles; the first whose
+  # buffer is not behind a macro is taken.
+  set ranked {}
+  foreach net [lsort -unique $candidates] {
     if {[llength [$net getITerms]] - 1 >= $fanout_limit} continue
     set only_registers 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && ![$master isSequential] && ![$master isBlock]} {
-          set only_registers 0
-        }
-      }
-    }
-    # distance to the leaf's buffer, not to the peer: a leaf whose buffer stands beyond a
-    # stack from its registers (commit 22eff6b's trial) is routed over the macro
     set leaf_buffer NULL
     foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ![$master isSequential] && ![$master isBlock]} {
+        set only_registers 0
+      }
       if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
     }
     if {$leaf_buffer eq "NULL"} continue
-    lassign [$leaf_buffer getLocation] peer_x peer_y
-    set distance [expr {abs($peer_x - $x) + abs($peer_y - $y)}]
-    if {$leaf eq "NULL" || $only_registers > $leaf_only
-        || ($only_registers == $leaf_only && $distance < $nearest)} {
-      set leaf $net
-      set nearest $distance
-      set leaf_only $only_registers
+    lassign [$leaf_buffer getLocation] buffer_x buffer_y
+    # the new wire joins the leaf's nearest pin
+    set distance {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      set d [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$distance eq {} || $d < $distance} { set distance $d }
+    }
+    lappend ranked [list [expr {1 - $only_registers}] $distance [$net getName] $buffer_x $buffer_y]
+  }
+  set ranked [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $ranked]]]
+  if {[llength $ranked] == 0} {
+    utl::error FLW 973 "No clock leaf beside [$register getName] has room for it."
+  }
+  set leaf NULL
+  foreach entry $ranked {
+    lassign $entry not_only distance net_name buffer_x buffer_y
+    if {![behind_macro $x $y $buffer_x $buffer_y]} {
+      set leaf [$block findNet $net_name]
+      break
     }
   }
   if {$leaf eq "NULL"} {
-    utl::error FLW 973 "No clock leaf beside [$register getName] has room for it."
+    set leaf [$block findNet [lindex $ranked 0 2]]
+    utl::warn FLW 982 "[$register getName] takes [$leaf getName], whose buffer is behind a macro."
   }
   [$register findITerm CLK] connect $leaf
 
