@@ -46,7 +46,10 @@ eco-synth: eco-source
 
 # PATCHED DATABASE
 # eco.tcl patches, repairs and routes; eco_finish.tcl, in a session of its own, routes the
-# nets of the router's last violations again, checks, fills and writes 6_1_fill.odb.
+# nets of the router's last violations again and checks the result. The base's last-violation
+# stage then runs on it in two passes, with the ECO's names and without clock leaf moves
+# (the tree is frozen), and eco_fill.tcl writes the freeze list, fills and writes 6_1_fill.odb.
+eco_fix_passes := 1 2
 eco: eco-synth
 	@mkdir -p $(eco_results) $(eco_logs)
 	cp $(ECO_BASE)/6_final.odb $(eco_results)/6_0_base.odb
@@ -59,6 +62,15 @@ eco: eco-synth
 		RUN_LOG_NAME_STEM=6_0_eco ECO_PATCH=$(abspath $(eco_results))/eco_patch.tcl
 	$(call eco_orfs,eco,$(ECO_SOURCE)/signoff_design.json) run RUN_SCRIPT=$(CURDIR)/$(library)/eco_finish.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_finish
+	for pass in $(eco_fix_passes); do \
+		for step in last_fix last_fix_route last_fix_finish; do \
+			$(call eco_orfs,eco,$(ECO_SOURCE)/signoff_design.json) VID_FIX_PASS=$$pass VID_FIX_STEM=6_0_eco_last \
+				VID_FIX_INPUT=6_0_eco_done VID_FIX_CLOCK_LEAVES=0 run RUN_SCRIPT=$(CURDIR)/$(library)/$$step.tcl \
+				RUN_LOG_NAME_STEM=6_0_eco_last$${pass}$${step#last_fix} || exit 1; \
+		done; \
+	done
+	$(call eco_orfs,eco,$(ECO_SOURCE)/signoff_design.json) VID_FILL_INPUT=6_0_eco_last$(lastword $(eco_fix_passes)) \
+		run RUN_SCRIPT=$(CURDIR)/$(library)/eco_fill.tcl RUN_LOG_NAME_STEM=6_0_eco_fill
 	@# one after the other: under make -j (the lanes of make signoff) the GDS merge started
 	@# before the report had written 6_final.def
 	$(call eco_orfs,eco,$(ECO_SOURCE)/signoff_design.json) do-6_report

@@ -386,27 +386,23 @@ utl::info FLW 978 [format "ECO: %d cells added, %d swept, %d nets rerouted, %d s
   $added [llength $removed] [llength $rerouted] [expr {[clock seconds] - $start}]]
 
 # FROZEN LIST
-# Sign-off compares the revision with the base's final database, and reads this list of the
-# cells that the ECO sweeps and of the registers that it hangs on the clock tree.
-set channel [open $::env(RESULTS_DIR)/6_0_eco_frozen.toml w]
-puts $channel "# Written by flow/shandur_vid/eco.tcl"
-puts $channel {[frozen]}
-puts $channel "except = \["
+# Sign-off compares the revision with the base's final database, and reads a list of the
+# cells that the ECO sweeps, of the registers that it hangs on the clock tree and of the base
+# cells that its repairs resized and the legaliser then moved. The last are known only once
+# the last-violation passes have run, so eco_fill.tcl writes the list from the swept cells
+# and new registers written here and from every base cell's starting place.
+set channel [open $::env(RESULTS_DIR)/6_0_eco_listed.txt w]
 foreach name [lsort $removed] {
-  puts $channel "  '[string map {\\ {}} $name]',"
+  puts $channel $name
 }
 foreach flop $eco_flops {
-  puts $channel "  '[string map {\\ {}} [lindex $flop 0]]',"
+  puts $channel [lindex $flop 0]
 }
-# Base cells that the repair resized and the legaliser then moved
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists start_place($name)] && $start_place($name) ne [$inst getLocation]} {
-    puts $channel "  '[string map {\\ {}} $name]',"
-  }
+close $channel
+set channel [open $::env(RESULTS_DIR)/6_0_eco_start_places.txt w]
+foreach name [lsort [array names start_place]] {
+  puts $channel [list $name {*}$start_place($name)]
 }
-puts $channel "\]"
-puts $channel {reason = "the sweep removes the gates whose loads moved to the patch, the new registers join existing clock leaves, and base cells that the repair resized move to fit"}
 close $channel
 
 # HAND-OVER

@@ -1,5 +1,5 @@
-# The ECO's last step, in a session of its own after eco.tcl: the signal nets named in the
-# router's last report are routed once more, then the revision is checked, filled and written.
+# In a session of its own after eco.tcl: the nets named in the router's last report are
+# routed once more, and the revision is checked and written.
 #
 # Why a new session: in release 1.1's ECO, net _09106_ ended with 8 Metal5 shorts against
 # the macro grid's straps along N2. Destroying its wire and routing it again inside eco.tcl
@@ -33,9 +33,9 @@ if {$violations > 0 || ![design_is_routed]} {
   utl::error FLW 977 "The ECO ends with $violations routing violations or unrouted nets, see the 6_0_eco*_drc.rpt reports."
 }
 
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-utl::info FLW 963 "ECO finished: $antenna_nets antenna nets left."
+# HAND-OVER
+# The revision then goes through the last-violation stage on its own extracted wires
+# (last_fix.tcl with the ECO's names, flow/eco.mk), and eco_fill.tcl fills it.
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_done.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco_done.sdc
+utl::info FLW 963 "ECO routed: $antenna_nets antenna nets left."

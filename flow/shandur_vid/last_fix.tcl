@@ -13,9 +13,16 @@
 # a pass cannot see what its own changes do until they are routed: in a trial, pass 1 met
 # setup (+0.046 ns) and capacitance, but the moved clock leaves gave 18 hold misses at the
 # fast corner (-0.099 ns) that pass 2 repairs.
+#
+# The ECO revision runs the same stage on its routed result (flow/eco.mk), with its own names
+# (VID_FIX_STEM, VID_FIX_INPUT) and without the clock leaf moves (VID_FIX_CLOCK_LEAVES = 0),
+# since its clock tree is frozen.
 set pass $::env(VID_FIX_PASS)
-set stem 5_2_route_fix$pass
-set input [expr {$pass == 1 ? "5_2_route_repair" : "5_2_route_fix[expr {$pass - 1}]"}]
+set stem_base [expr {[info exists ::env(VID_FIX_STEM)] ? $::env(VID_FIX_STEM) : "5_2_route_fix"}]
+set stem $stem_base$pass
+set first [expr {[info exists ::env(VID_FIX_INPUT)] ? $::env(VID_FIX_INPUT) : "5_2_route_repair"}]
+set input [expr {$pass == 1 ? $first : "$stem_base[expr {$pass - 1}]"}]
+set move_leaves [expr {![info exists ::env(VID_FIX_CLOCK_LEAVES)] || $::env(VID_FIX_CLOCK_LEAVES)}]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $input.odb $input.sdc
 source $::env(VID_FLOW_DIR)/route.tcl
@@ -73,7 +80,8 @@ eco_route_snapshot
 foreach inst [$block getInsts] { set master_before([$inst getName]) [[$inst getMaster] getName] }
 report_state before
 set moved 0
-foreach name [slow_clock_leaves] {
+set leaf_names [expr {$move_leaves ? "[slow_clock_leaves]" : ""}]
+foreach name $leaf_names {
   set net [$block findNet $name]
   set driver NULL
   set sum_x 0
@@ -156,6 +164,12 @@ foreach violator [cap_violators] {
     utl::error FLW 945 "Capacitance miss on $name: no such port."
   }
   set done 0
+  # With the clock tree frozen (the ECO), a clock net's driver is left as it is.
+  if {!$move_leaves && $iterm ne "NULL" && [$iterm getNet] ne "NULL"
+      && [[$iterm getNet] getSigType] eq "CLOCK"} {
+    utl::warn FLW 985 "$name: capacitance miss on a clock net, left as it is since the tree is frozen."
+    continue
+  }
   if {$iterm ne "NULL"} {
     set inst [$iterm getInst]
     # The kit names drive strengths of one function <function>_<strength>, and a stronger one
@@ -253,16 +267,60 @@ if {[sta::worst_slack -corner fast -min] < 0.02} {
 
 # LEGALISATION
 # Cells that this stage left alone are locked, so that only new, resized and moved cells move.
+# Where that leaves a cell no site (in the ECO's trial, a flop sized up for capacitance among
+# the ring port's registers: DPL-0036), the cells within 15 um of the changed ones are freed
+# too (clock cells excepted), and the legaliser runs once more.
 set locked {}
+set changed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   set name [$inst getName]
   if {[info exists moved_cell($name)] || ![info exists master_before($name)]
-      || $master_before($name) ne [[$inst getMaster] getName]} continue
+      || $master_before($name) ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    continue
+  }
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+if {[catch {detailed_placement} message]} {
+  utl::warn FLW 986 "Legalisation with only the changed cells free failed ($message); cells within 15 um of them are freed."
+  set window [ord::microns_to_dbu 15]
+  set boxes {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+      [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+  }
+  set still {}
+  set freed 0
+  foreach inst $locked {
+    lassign [$inst getLocation] x y
+    set near 0
+    foreach box $boxes {
+      lassign $box x_min y_min x_max y_max
+      if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+        set near 1
+        break
+      }
+    }
+    # clock cells stay where the tree put them
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set near 0
+      }
+    }
+    if {$near} {
+      $inst setPlacementStatus PLACED
+      incr freed
+    } else {
+      lappend still $inst
+    }
+  }
+  set locked $still
+  utl::info FLW 987 "$freed cells freed around [llength $changed] changed cells."
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

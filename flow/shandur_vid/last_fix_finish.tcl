@@ -1,7 +1,7 @@
 # After last_fix.tcl, in a session of its own: the signal nets named in the router's last
 # report are routed again (a new session cleared shorts that a second route in the editing
 # session kept, see eco_finish.tcl), and the result is extracted, reported and written.
-set stem 5_2_route_fix$::env(VID_FIX_PASS)
+set stem [expr {[info exists ::env(VID_FIX_STEM)] ? $::env(VID_FIX_STEM) : "5_2_route_fix"}]$::env(VID_FIX_PASS)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ${stem}_routed.odb ${stem}_routed.sdc
 source $::env(VID_FLOW_DIR)/route.tcl

@@ -1,5 +1,5 @@
 # After last_fix.tcl, in a session of its own: the nets that it changed are routed again.
-set stem 5_2_route_fix$::env(VID_FIX_PASS)
+set stem [expr {[info exists ::env(VID_FIX_STEM)] ? $::env(VID_FIX_STEM) : "5_2_route_fix"}]$::env(VID_FIX_PASS)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ${stem}_edited.odb ${stem}_edited.sdc
 source $::env(VID_FLOW_DIR)/route.tcl
