@@ -6,6 +6,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design ${stem}_routed.odb ${stem}_routed.sdc
 source $::env(VID_FLOW_DIR)/route.tcl
 source $::env(VID_FLOW_DIR)/eco_route.tcl
+# The ECO (its clock tree frozen, VID_FIX_CLOCK_LEAVES = 0) routes the changed nets guided by a
+# global route of every net, as eco.tcl does: in its trial, the nets of base cells that the
+# legaliser moved, routed alone among the others' wires, detoured (a scan enable fanout net
+# from 14 to 588 fF, slews of 3.9 ns, setup -2.15 ns).
+if {[info exists ::env(VID_FIX_CLOCK_LEAVES)] && !$::env(VID_FIX_CLOCK_LEAVES)} {
+  set ::eco_route_among_all 1
+}
 source $::env(VID_FLOW_DIR)/violations.tcl
 set block [ord::get_db_block]
 set summary [open $::env(REPORTS_DIR)/${stem}.rpt a]
