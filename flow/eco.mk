@@ -47,9 +47,9 @@ eco-synth: eco-source
 # PATCHED DATABASE
 # eco.tcl patches, repairs and routes; eco_finish.tcl, in a session of its own, routes the
 # nets of the router's last violations again and checks the result. The base's last-violation
-# stage then runs on it in two passes, with the ECO's names and without clock leaf moves
+# stage then runs on it in three passes, with the ECO's names and without clock leaf moves
 # (the tree is frozen), and eco_fill.tcl writes the freeze list, fills and writes 6_1_fill.odb.
-eco_fix_passes := 1 2
+eco_fix_passes := 1 2 3
 eco: eco-synth
 	@mkdir -p $(eco_results) $(eco_logs)
 	cp $(ECO_BASE)/6_final.odb $(eco_results)/6_0_base.odb
