@@ -170,7 +170,12 @@ foreach violator [cap_violators] {
     utl::warn FLW 985 "$name: capacitance miss on a clock net, left as it is since the tree is frozen."
     continue
   }
-  if {$iterm ne "NULL"} {
+  # With VID_FIX_REGISTER_BUFFER = 1 (the ECO), a register is not sized up but gets the
+  # buf_8: the larger register's setup time is longer, and in the ECO's second pass that put
+  # the SRAM read path into u_ring_b1_g0.read_data[8], sized up for 310 fF in the first,
+  # 0.007 ns short.
+  set register_buffer [expr {[info exists ::env(VID_FIX_REGISTER_BUFFER)] && $::env(VID_FIX_REGISTER_BUFFER)}]
+  if {$iterm ne "NULL" && !($register_buffer && [[[$iterm getInst] getMaster] isSequential])} {
     set inst [$iterm getInst]
     # The kit names drive strengths of one function <function>_<strength>, and a stronger one
     # has a higher capacitance limit: the next strength up is taken. A pin that still misses
