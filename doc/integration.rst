@@ -382,10 +382,12 @@ from an older floorplan.
 Open items
 ----------
 
-The base revision of release 1.2 is signed off (SIGNOFF PASS, 29 checks,
-``runs/release-1.2.rst``): setup +0.049 ns and hold +0.026 ns at their worst
+The base revision is signed off (SIGNOFF PASS, 29 checks; release 1.2, and
+again in release 1.3's clean build with every database the same,
+``runs/release-1.3.rst``): setup +0.049 ns and hold +0.026 ns at their worst
 corners, no slew, capacitance or fanout miss, register clock pins at most
-101.2 ps. The ECO revision is not signed off. The list of open misses comes from
+101.2 ps. The ECO revision of release 1.3 meets setup (+0.050 ns) and hold
+(+0.040 ns) and is not signed off. The list of open misses comes from
 ``signoff/pending`` and the README's table (Targets and results), which hold
 their current figures and causes.
 
@@ -402,16 +404,17 @@ their current figures and causes.
      - ``A_CLK`` against its port registers (R10, the project's own target)
      - 8 macros at the slow corner, 2 at the fast, worst 0.475 ns for 0.3
    * - ECO
-     - setup at the slow corner, the patch's margin path in the tracker
-     - -1.695 ns on 21 endpoints
+     - register clock pin slew at the typical corner
+     - 187.5 ps for 150 on 2 of 3,637 pins, a new register
+       (``u_control.u_regs.track_tie_blocked``) on a far leaf
    * - ECO
      - capacitance at the slow corner
-     - 2 pins, a buffer at 336 fF and a ring port read register at 305.8 fF,
-       both for 300
+     - 1 pin, ``u_control.u_bridge.request_write/Q`` at 300 fF for 300
 
 The clock figures are the project's targets for the tree, not sign-off's:
 sign-off's port skew (0.174 ns for ``clk``, 0.217 ns for ``pclk``, slow) and
 clock pin slew pass. The ``scan_in[8]`` port now drives a buffer beside the
 port, so the chip's driver sees that buffer and a short wire.
 
-The views of both revisions come from release 1.2.
+The views of both revisions come from release 1.3's clean build; the base's
+equal release 1.2's database.

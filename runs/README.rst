@@ -249,6 +249,33 @@ figure not read.
      - 20
      - 0
      - 643,504 cells, 3,307,272 die
+   * - release 1.3 base (clean build, 7 threads)
+     - 3df18e3 to b1e748a (moves in the record)
+     - sign-off of the base: SIGNOFF PASS, every database equal to release 1.2's
+     - +0.049 (sign-off)
+     - 0
+     - +0.026
+     - 20
+     - 0
+     - 643,504 cells, 3,307,272 die
+   * - e6 (ECO of the new form, scratch clone, 8 threads)
+     - 3df18e3
+     - routed, last route 40 Metal5 shorts
+     - -0.220 (own extraction)
+     - -
+     - -
+     - -
+     - 40
+     - -
+   * - release 1.3 ECO (same build)
+     - 8d54f6a, b1e748a (lane), e35a5a4 (last-violation stage)
+     - sign-off of the ECO: setup and hold met, 2 pins open
+     - +0.050 (sign-off)
+     - 0
+     - +0.040
+     - -
+     - 0
+     - 646,923 cells, 1.549% changed
 
 Records:
 
@@ -287,3 +314,5 @@ Records:
 - ``t23-t25-last-violations.rst``: leaf buffers at the tree, repair on extracted
   wires alone, and the last-violation stage on the routed base
 - ``release-1.2.rst``: the base signed off, and the ECO revision on it
+- ``release-1.3.rst``: one clean build of both revisions, the base's repeat,
+  and the ECO revision in its new form
