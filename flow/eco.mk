@@ -48,9 +48,13 @@ eco-synth: eco-source
 # eco.tcl patches, repairs and routes; eco_finish.tcl, in a session of its own, routes the
 # nets of the router's last violations again and checks the result. The base's last-violation
 # stage then runs on it in three passes, with the ECO's names and without clock leaf moves
-# (the tree is frozen) and with buffers, not larger sizes, for registers over their
-# capacitance limit; eco_fill.tcl writes the freeze list, fills and writes 6_1_fill.odb.
+# (the tree is frozen), with buffers, not larger sizes, for registers over their
+# capacitance limit, and with a capacitance margin; eco_fill.tcl writes the freeze list,
+# fills and writes 6_1_fill.odb.
 eco_fix_passes := 1 2 3
+# A pin within 1% of its capacitance limit counts as a miss in the ECO's passes: release 1.3's
+# ECO left one at 300.03 fF for 300, which the resizer's violator list omits (last_fix.tcl).
+eco_cap_margin := 0.01
 eco: eco-synth
 	@mkdir -p $(eco_results) $(eco_logs)
 	cp $(ECO_BASE)/6_final.odb $(eco_results)/6_0_base.odb
@@ -66,7 +70,8 @@ eco: eco-synth
 	for pass in $(eco_fix_passes); do \
 		for step in last_fix last_fix_route last_fix_finish; do \
 			$(call eco_orfs,eco,$(ECO_SOURCE)/signoff_design.json) VID_FIX_PASS=$$pass VID_FIX_STEM=6_0_eco_last \
-				VID_FIX_INPUT=6_0_eco_done VID_FIX_CLOCK_LEAVES=0 VID_FIX_REGISTER_BUFFER=1 run RUN_SCRIPT=$(CURDIR)/$(library)/$$step.tcl \
+				VID_FIX_INPUT=6_0_eco_done VID_FIX_CLOCK_LEAVES=0 VID_FIX_REGISTER_BUFFER=1 \
+				VID_FIX_CAP_MARGIN=$(eco_cap_margin) run RUN_SCRIPT=$(CURDIR)/$(library)/$$step.tcl \
 				RUN_LOG_NAME_STEM=6_0_eco_last$${pass}$${step#last_fix} || exit 1; \
 		done; \
 	done

@@ -55,107 +55,20 @@ foreach cell $eco_cells {
 }
 
 # NEW REGISTERS
-# A new register takes a clock leaf of its peers' clock that has room under the library's
-# fanout limit, and enters the scan chain just ahead of its nearest peer, so that the chain
-# keeps to one clock. The leaves are the peers' own and every other leaf that the tree
-# builder made under the same root net (clknet_leaf_<n>_<root>), since they are balanced
-# alike. Preferred, in this order: a leaf whose buffer is not behind a macro as seen from the
-# register, a leaf that drives registers only, and the nearest pin. In the trial of the
-# new ECO form, eight new registers stood in the north channel and the nearest buffers with
-# room were below the north stack: the leaf's new wire crossed the stack over its Metal5
-# straps and kept 6 shorts after every reroute.
-set fanout_limit 8
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-# whether the straight line between two points runs through a macro, sampled every 5 um
-# (a macro is 118 um high or more)
-proc behind_macro {x0 y0 x1 y1} {
-  set steps [expr {max(1, int((abs($x1 - $x0) + abs($y1 - $y0)) / 5000))}]
-  for {set i 0} {$i <= $steps} {incr i} {
-    set x [expr {$x0 + ($x1 - $x0) * $i / double($steps)}]
-    set y [expr {$y0 + ($y1 - $y0) * $i / double($steps)}]
-    foreach box $::macro_boxes {
-      lassign $box x_min y_min x_max y_max
-      if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} { return 1 }
-    }
-  }
-  return 0
-}
-array set leaves_of_root {}
-foreach net [$block getNets] {
-  if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} {
-    lappend leaves_of_root($root) $net
-  }
-}
+# A new register enters the scan chain just ahead of its nearest peer, so that the chain keeps
+# to one clock. Its clock leaf is chosen once the legaliser has placed it (CLOCK LEAVES below).
+set new_registers {}
 foreach flop $eco_flops {
   lassign $flop name master x y pins peers
   set register [new_cell $name $master $x $y $pins]
-
-  set candidates {}
-  foreach peer_name $peers {
-    set net [[[$block findInst $peer_name] findITerm CLK] getNet]
-    lappend candidates $net
-    if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} {
-      set candidates [concat $candidates $leaves_of_root($root)]
-    }
-  }
-  # A leaf drives registers only. A net that also drives clock buffers is taken only where
-  # no leaf has room. The candidates are sorted by that, then by the distance to the leaf's
-  # nearest pin and by name, so that the order does not depend on handles; the first whose
-  # buffer is not behind a macro is taken.
-  set ranked {}
-  foreach net [lsort -unique $candidates] {
-    if {[llength [$net getITerms]] - 1 >= $fanout_limit} continue
-    set only_registers 1
-    set leaf_buffer NULL
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && ![$master isSequential] && ![$master isBlock]} {
-        set only_registers 0
-      }
-      if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
-    }
-    if {$leaf_buffer eq "NULL"} continue
-    lassign [$leaf_buffer getLocation] buffer_x buffer_y
-    # the new wire joins the leaf's nearest pin
-    set distance {}
-    foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] pin_x pin_y
-      set d [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-      if {$distance eq {} || $d < $distance} { set distance $d }
-    }
-    lappend ranked [list [expr {1 - $only_registers}] $distance [$net getName] $buffer_x $buffer_y]
-  }
-  set ranked [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $ranked]]]
-  if {[llength $ranked] == 0} {
-    utl::error FLW 973 "No clock leaf beside [$register getName] has room for it."
-  }
-  set leaf NULL
-  foreach entry $ranked {
-    lassign $entry not_only distance net_name buffer_x buffer_y
-    if {![behind_macro $x $y $buffer_x $buffer_y]} {
-      set leaf [$block findNet $net_name]
-      break
-    }
-  }
-  if {$leaf eq "NULL"} {
-    set leaf [$block findNet [lindex $ranked 0 2]]
-    utl::warn FLW 982 "[$register getName] takes [$leaf getName], whose buffer is behind a macro."
-  }
-  [$register findITerm CLK] connect $leaf
-
+  lappend new_registers [list [$register getName] $peers]
   set successor [$block findInst [lindex $peers 0]]
   set scan_input [$successor findITerm SCD]
   [$register findITerm SCD] connect [$scan_input getNet]
   [$register findITerm SCE] connect [[$successor findITerm SCE] getNet]
   $scan_input disconnect
   $scan_input connect [[$register findITerm Q] getNet]
-  utl::info FLW 974 "[$register getName] on clock net [$leaf getName], scan ahead of [$successor getName]."
+  utl::info FLW 974 "[$register getName] scan ahead of [$successor getName]."
 }
 
 # REWIRING
@@ -263,6 +176,131 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# CLOCK LEAVES
+# Each new register takes a clock leaf of its peers' clock that has room under the library's
+# fanout limit. The leaves are the peers' own and every other leaf that the tree builder made
+# under the same root net (clknet_leaf_<n>_<root>), since they are balanced alike. The leaf is
+# chosen from the register's legalised place: in release 1.3's ECO it was chosen from the
+# patch's place, and the legaliser then put track_tie_blocked 180 um further west, on a leaf
+# whose other registers stood 1,000 um east (clock pin slew 187.5 ps for 150).
+# Preferred, in this order: a leaf whose buffer is not behind a macro as seen from the
+# register, a leaf that drives registers only, and the nearest pin. In the trial of the new
+# ECO form, eight new registers stood in the north channel and the nearest buffers with room
+# were below the north stack: the leaf's new wire crossed the stack over its Metal5 straps and
+# kept 6 shorts after every reroute.
+set fanout_limit 8
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+# whether a wire between two points must cross a macro: both L-shaped paths between them, one
+# starting across and one starting up, run through one, sampled every 5 um (a macro is 118 um
+# high or more). A straight line was used before, and a register in the north channel just
+# above the top of a stack then saw every leaf along the channel as behind the stack, and took
+# one 570 um away down a column gap (trial of this change, on release 1.3's base).
+proc crosses_macro {x0 y0 x1 y1} {
+  set steps [expr {max(1, int((abs($x1 - $x0) + abs($y1 - $y0)) / 5000))}]
+  for {set i 0} {$i <= $steps} {incr i} {
+    set x [expr {$x0 + ($x1 - $x0) * $i / double($steps)}]
+    set y [expr {$y0 + ($y1 - $y0) * $i / double($steps)}]
+    foreach box $::macro_boxes {
+      lassign $box x_min y_min x_max y_max
+      if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} { return 1 }
+    }
+  }
+  return 0
+}
+proc behind_macro {x0 y0 x1 y1} {
+  set across_first [expr {[crosses_macro $x0 $y0 $x1 $y0] || [crosses_macro $x1 $y0 $x1 $y1]}]
+  set up_first [expr {[crosses_macro $x0 $y0 $x0 $y1] || [crosses_macro $x0 $y1 $x1 $y1]}]
+  return [expr {$across_first && $up_first}]
+}
+# A load that drives nothing is one of the tree builder's dummy loads (clkload<n>), which
+# balance a leaf: it counts towards the fanout limit, but the leaf still drives registers only.
+# In release 1.3's ECO these leaves ranked behind every leaf without one, so that seven of
+# the eight north-channel registers took leaves 500 to 1,000 um away while four leaves beside
+# them (clknet_leaf_114 to 116 and 124 of clk_regs) had eleven free places.
+proc drives_nothing {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} { return 0 }
+  }
+  return 1
+}
+array set leaves_of_root {}
+foreach net [$block getNets] {
+  if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} {
+    lappend leaves_of_root($root) $net
+  }
+}
+foreach entry $new_registers {
+  lassign $entry name peers
+  set register [$block findInst $name]
+  lassign [$register getLocation] x y
+  set candidates {}
+  foreach peer_name $peers {
+    set net [[[$block findInst $peer_name] findITerm CLK] getNet]
+    lappend candidates $net
+    if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} {
+      set candidates [concat $candidates $leaves_of_root($root)]
+    }
+  }
+  # A net that also drives clock buffers or gates is taken only where no leaf has room. The
+  # candidates are sorted by that, then by the distance to the leaf's nearest pin and by
+  # name, so that the order does not depend on handles; the first whose buffer is not behind
+  # a macro is taken.
+  set ranked {}
+  foreach net [lsort -unique $candidates] {
+    if {[llength [$net getITerms]] - 1 >= $fanout_limit} continue
+    set only_registers 1
+    set leaf_buffer NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm isInputSignal] && ![$master isSequential] && ![$master isBlock]
+          && ![drives_nothing $inst]} {
+        set only_registers 0
+      }
+      if {[$iterm isOutputSignal]} { set leaf_buffer $inst }
+    }
+    if {$leaf_buffer eq "NULL"} continue
+    lassign [$leaf_buffer getLocation] buffer_x buffer_y
+    # the new wire joins the leaf's nearest pin
+    set distance {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      set d [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$distance eq {} || $d < $distance} { set distance $d }
+    }
+    lappend ranked [list [expr {1 - $only_registers}] $distance [$net getName] $buffer_x $buffer_y]
+  }
+  set ranked [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $ranked]]]
+  if {[llength $ranked] == 0} {
+    utl::error FLW 973 "No clock leaf beside [$register getName] has room for it."
+  }
+  set leaf NULL
+  foreach choice $ranked {
+    lassign $choice not_only distance net_name buffer_x buffer_y
+    if {![behind_macro $x $y $buffer_x $buffer_y]} {
+      set leaf [$block findNet $net_name]
+      break
+    }
+  }
+  if {$leaf eq "NULL"} {
+    lassign [lindex $ranked 0] not_only distance net_name
+    set leaf [$block findNet $net_name]
+    utl::warn FLW 982 "[$register getName] takes [$leaf getName], whose buffer is behind a macro."
+  }
+  [$register findITerm CLK] connect $leaf
+  utl::info FLW 988 [format "%s at (%.1f, %.1f) um on clock net %s, whose nearest pin is %.1f um away." \
+    [$register getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$leaf getName] \
+    [ord::dbu_to_microns $distance]]
+}
 
 # REPAIR
 # The patch comes from synthesis without buffers, and its registers sit beside the tracker,

@@ -133,14 +133,34 @@ proc sta_net {net} {
 # CAPACITANCE
 # A cell output over its limit takes the next drive strength of its function. A port, or a pin that no such cell serves, gets a buf_8 beside its driver,
 # which takes over the routed wire.
+#
+# With VID_FIX_CAP_MARGIN set (the ECO, a fraction), a pin counts from that share below its
+# limit. The resizer's list of violators leaves out a pin that is over by a hair: in release
+# 1.3's ECO, u_control.u_bridge.request_write/Q read 300.03 fF for 300 in the worst-pin list
+# (VIOLATED) but was missing from the violators' list and from the violation count, so the
+# stage left it, and sign-off's extraction failed it at 300 fF. With a margin, the worst 200
+# pins are listed in fF and each within the margin of its limit is taken.
 proc cap_violators {} {
   set pins {}
   set report $::env(REPORTS_DIR)/${::stem}_cap.rpt
-  report_check_types -max_capacitance -violators > $report
+  set margin [expr {[info exists ::env(VID_FIX_CAP_MARGIN)] ? $::env(VID_FIX_CAP_MARGIN) : ""}]
+  if {$margin eq ""} {
+    report_check_types -max_capacitance -violators > $report
+  } else {
+    set_cmd_units -capacitance fF
+    report_check_types -max_capacitance -max_count 200 > $report
+    set_cmd_units -capacitance pF
+  }
   set channel [open $report]
   while {[gets $channel line] >= 0} {
-    if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+-\S+ \(VIOLATED\)} $line -> pin limit load]} {
-      lappend pins [list $pin $limit $load]
+    if {$margin eq ""} {
+      if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+-\S+ \(VIOLATED\)} $line -> pin limit load]} {
+        lappend pins [list $pin $limit $load]
+      }
+    } elseif {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> pin limit load]} {
+      if {$load >= (1.0 - $margin) * $limit} {
+        lappend pins [list $pin [format %.5f [expr {$limit / 1000.0}]] [format %.5f [expr {$load / 1000.0}]]]
+      }
     }
   }
   close $channel
