@@ -276,6 +276,15 @@ figure not read.
      - -
      - 0
      - 646,923 cells, 1.549% changed
+   * - c9 (clock gates on earlier tree nets; clock wires estimated and extracted)
+     - d10a20d (scratch)
+     - clock tree, estimate; routed base, extracted
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records:
 
@@ -316,3 +325,5 @@ Records:
 - ``release-1.2.rst``: the base signed off, and the ECO revision on it
 - ``release-1.3.rst``: one clean build of both revisions, the base's repeat,
   and the ECO revision in its new form
+- ``c9-gate-nets.rst``: clock gates hung on earlier tree nets, and each clock
+  wire's delay on the estimate and on extracted wires
