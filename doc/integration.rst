@@ -382,14 +382,16 @@ from an older floorplan.
 Open items
 ----------
 
-The base revision is signed off (SIGNOFF PASS, 29 checks; release 1.2, and
-again in release 1.3's clean build with every database the same,
-``runs/release-1.3.rst``): setup +0.049 ns and hold +0.026 ns at their worst
-corners, no slew, capacitance or fanout miss, register clock pins at most
-101.2 ps. The ECO revision of release 1.3 meets setup (+0.050 ns) and hold
-(+0.040 ns) and is not signed off. The list of open misses comes from
-``signoff/pending`` and the README's table (Targets and results), which hold
-their current figures and causes.
+Both revisions are signed off in release 1.4's clean build
+(``runs/release-1.4.rst``). The base: SIGNOFF PASS, 29 checks, its databases the
+same as releases 1.2 and 1.3's; setup +0.049 ns and hold +0.026 ns at their
+worst corners, no slew, capacitance or fanout miss, register clock pins at most
+101.2 ps. The ECO revision: SIGNOFF PASS, 30 checks, frozen among them; setup
++0.045 ns and hold +0.020 ns at their worst corners, no slew, capacitance or
+fanout miss, register clock pins at most 101.2 ps, 1.555% of the base's cells
+added or moved. The list of open misses comes from ``signoff/pending`` and the
+README's table (Targets and results), which hold their current figures and
+causes.
 
 .. list-table::
    :header-rows: 1
@@ -403,18 +405,16 @@ their current figures and causes.
    * - base
      - ``A_CLK`` against its port registers (R10, the project's own target)
      - 8 macros at the slow corner, 2 at the fast, worst 0.475 ns for 0.3
-   * - ECO
-     - register clock pin slew at the typical corner
-     - 187.5 ps for 150 on 2 of 3,637 pins, a new register
-       (``u_control.u_regs.track_tie_blocked``) on a far leaf
-   * - ECO
-     - capacitance at the slow corner
-     - 1 pin, ``u_control.u_bridge.request_write/Q`` at 300 fF for 300
+
+The ECO revision keeps the base's clock tree (sign-off's frozen check) and adds
+18 registers on its leaves. ``scripts/clock_report.py`` was run on the base
+only; sign-off's own clock skew figure for the ECO revision is 1.119 ns at the
+slow corner, against 1.120 ns for the base.
 
 The clock figures are the project's targets for the tree, not sign-off's:
 sign-off's port skew (0.174 ns for ``clk``, 0.217 ns for ``pclk``, slow) and
 clock pin slew pass. The ``scan_in[8]`` port now drives a buffer beside the
 port, so the chip's driver sees that buffer and a short wire.
 
-The views of both revisions come from release 1.3's clean build; the base's
-equal release 1.2's database.
+The views of both revisions come from release 1.4's clean build; the base's
+database is byte for byte release 1.2's and 1.3's.

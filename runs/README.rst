@@ -285,6 +285,24 @@ figure not read.
      - -
      - -
      - -
+   * - release 1.4 base (clean build on a new machine, 7 threads; second clean build beside it)
+     - d10a20d
+     - sign-off of the base: SIGNOFF PASS, every database equal in both builds but ``5_1_grt.odb``
+     - +0.049 (sign-off)
+     - 0
+     - +0.026
+     - 20
+     - 0
+     - 643,504 cells, 3,307,272 die
+   * - release 1.4 ECO (same build, and again in the second clone)
+     - d10a20d (lane), 42ae461 (recorded sign-off)
+     - sign-off of the ECO: SIGNOFF PASS, both builds equal to ``6_final.odb``
+     - +0.045 (sign-off)
+     - 0
+     - +0.020
+     - -
+     - 0
+     - 646,944 cells, 1.555% changed
 
 Records:
 
@@ -327,3 +345,6 @@ Records:
   and the ECO revision in its new form
 - ``c9-gate-nets.rst``: clock gates hung on earlier tree nets, and each clock
   wire's delay on the estimate and on extracted wires
+- ``release-1.4.rst``: one clean build of both revisions on a new machine, a
+  second build of both beside it, and both revisions signed off
+- ``layout-eco.png``: the ECO revision's GDS, drawn like ``layout.png``

@@ -72,6 +72,11 @@ platform's rules, both at the slow corner, on the detailed-routed base
     clknet_6_8_0_clk_regs | 0.147 0.242 +0.095 | 2.373 2.161 | clkbuf_leaf_248_clk_regs
     clknet_6_23_0_clk_regs | 0.124 0.213 +0.088 | 2.383 2.189 | clkbuf_leaf_112_clk_regs
 
+On the signed-off database of release 1.4 (``6_final.odb``, after route repair
+and the last-violation stage) with the hand-off's slow SPEF, whose capacitance
+is 1.12 times nominal, the same nets lead: ``delaynet_30_clk`` adds 0.370 ns
+and the trunks ``clknet_6_*_clk_regs`` 0.12 to 0.16 ns.
+
 Everything else in the tree is faster extracted than estimated: the driver
 outputs of the band arrive about 0.2 ns earlier, and the output nets of eight
 of the twelve ring port gates 0.12 to 0.38 ns earlier. The outputs of the four
