@@ -142,6 +142,10 @@ asynchronous to ``clk``, and the block synchronizes every crossing itself, so
 the chip needs no phase relation between them. Timing uses derates of 0.95 early
 and 1.05 late on cell and net delays.
 
+Either clock may run slower than rated or stop. An APB access waits while
+``clk`` is stopped, and ``rst_n`` ends it with an error. The cycle counts of APB
+accesses and of the release of ``rst_n`` hold at the rated frequencies.
+
 In ``func`` the constraints hold ``scan_en`` and ``test_mode`` at 0 and give the
 ports these budgets outside the block (minimum delay 0 ns on every one):
 
@@ -209,7 +213,8 @@ Resets
    * - ``presetn``
      - ``pclk``
      - 80 ns
-     - the APB bridge. Processing goes on undisturbed.
+     - the APB bridge. Processing goes on undisturbed. An access that starts
+       after ``presetn`` rises is served.
 
 Both resets are active low, assert asynchronously and are released through a
 two-flop synchronizer in their own domain, so the chip can drive them from any
@@ -219,8 +224,9 @@ reset as well, and a shorter pulse still clears its own domain. In ``func`` the
 path from each reset port to its synchronizer is bounded by one core period
 (8.62 ns), with no removal check.
 
-After ``rst_n`` rises, an APB access that starts within two ``pclk`` cycles ends
-with an error, and one that starts five or more cycles later is served. The
+After ``rst_n`` rises, an access whose setup phase starts at the first rising
+edge of ``pclk`` after ``rst_n`` rises ends with an error, one that starts at
+the fifth edge or later is served, and one in between may end either way. The
 coefficients are kept in SRAM, so they survive both resets and are unknown after
 power-up.
 

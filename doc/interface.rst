@@ -207,7 +207,8 @@ not listed read 0 and ignore writes.
    * - 0x0004
      - STATUS
      - 0
-     - idle: no result is in flight
+     - idle: no result is in flight; rows of views 0 and 1 count, although
+       they give no result
      - RO
      - 1
    * -
@@ -291,9 +292,10 @@ An access ends with ``apb_pslverr`` and has no effect in these cases:
      - error, no effect, the macros are not touched
    * - any access while the core is in reset
      - error, no effect. The core counts as in reset until its released reset
-       state has crossed into ``pclk``: an access whose setup phase starts in
-       the first two ``pclk`` cycles after ``rst_n`` rises ends with an error,
-       and one that starts five or more cycles after it is served
+       state has crossed into ``pclk``: an access whose setup phase starts at
+       the first rising edge of ``pclk`` after ``rst_n`` rises ends with an
+       error, one that starts at the fifth edge or later is served, and one in
+       between may end either way
    * - access in progress when ``rst_n`` falls
      - error; the access has taken effect once or not at all, so software must
        repeat a coefficient write. An access that the core had already
@@ -316,7 +318,8 @@ Requests that meet
        access waits for it.
    * - APB writes TRACK or MOTION in mid-scan
      - applies to later results; up to three results around the change may use
-       either value, and which is not defined
+       either value, and which is not defined. Each field switches on its own,
+       so such a result may combine old and new fields
    * - APB clears enable in mid-view
      - samples are dropped from the edge at which the core applies the write,
        which is not defined; rows not yet centred give no result; results in S1
@@ -349,8 +352,8 @@ table in the specification gives the cases. In short:
 - ``det_row_start`` on the wrong sample, or ``det_view_start`` without
   ``det_row_start``, sets the tag-order error, and samples are dropped until the
   next ``det_view_start``;
-- two views of one energy set the energy-order error, and the second becomes
-  view 0 of the new scan.
+- two complete views of one energy set the energy-order error, and the second
+  becomes view 0 of the new scan.
 
 Results of rows that had not reached the centre of the window are lost, and the
 new scan gives results from its view 1 on, during its view 2.

@@ -229,7 +229,8 @@ and the centre line are emptied, both coefficient sets are marked empty, and
 samples are dropped until the next ``det_view_start``. Results already in stages
 S1 to S9 leave normally. STATUS.idle reads 1 when no result is in flight: no
 stage S1 to S9 holds a result and no row in the window can reach slot ``HALF``
-without further input.
+without further input; rows of views 0 and 1 count, although they give no
+result.
 
 Ingress acceptance
 ~~~~~~~~~~~~~~~~~~
@@ -255,8 +256,8 @@ and not checked.
        ``det_view_start``)
      - captured
    * - in a view, ``s < 8192``
-     - ``det_view_start``
-     - view-length error (short view), restart
+     - ``det_view_start`` with ``det_row_start``
+     - view-length error (short view), energy not checked, restart
    * - in a view, ``s < 8192``
      - ``det_row_start`` does not match ``s``
      - tag-order error, restart
@@ -271,7 +272,7 @@ and not checked.
      - energy-order error, restart
    * - any
      - ``det_view_start`` without ``det_row_start``
-     - tag-order error, restart
+     - tag-order error alone, restart
 
 An error sets its sticky STATUS bit. The restart is the one of a rising enable,
 except that the sample that caused it is captured as view 0 when it carries
@@ -281,7 +282,8 @@ view therefore costs the results of its own view, of the views whose results
 were due during it, and of the first two views of the new scan.
 
 Clearing CONTROL.enable drops samples from the edge at which the core applies
-the write, and empties the window as a restart does. Which sample is the last
+the write, and empties the window as a restart does. VIEW_COUNT keeps its value
+until enable rises again. Which sample is the last
 one captured depends on the clock crossing and is not defined. Results already
 in S1 to S9 leave normally.
 
@@ -291,7 +293,9 @@ Configuration in mid-scan
 TRACK and MOTION are read by the pipeline directly. A write while enable is 1
 changes the results whose stages S1 to S3 read the register after the core has
 applied the write. Results within three samples of that point may use either
-value, and which one is not defined. Software should change them between scans.
+value, and which one is not defined. Each field switches on its own, so such a
+result may combine old and new fields. Software should change them between
+scans.
 
 Pipeline
 --------
@@ -575,8 +579,9 @@ synchronizers.
    * - ``presetn``
      - clears the APB bridge. ``apb_pready`` and ``apb_pslverr`` stay 0 and no
        access is accepted while it is low. An access in progress takes effect
-       once as issued or not at all, and its response is lost. Processing
-       continues undisturbed.
+       once as issued or not at all, and its response is lost. An access that
+       starts after ``presetn`` rises is served. Processing continues
+       undisturbed.
      - 80 ns (four ``pclk`` periods), for its synchronizer and the bridge state
 
 A reset that is shorter than its minimum length still clears its own domain, but
