@@ -75,6 +75,11 @@ run_reset_x := bash scripts/reset_x.sh
 run_clock_report := openroad -python -no_splash -exit scripts/clock_report.py $(final_database) \
 	--spef $(HANDOFF_DIR)/shandur_vid_{corner}.spef --start $(placed_database)
 run_check_floorplan := openroad -python -no_splash -exit scripts/check_floorplan.py $(placed_database)
+# The ECO revision's chains, with its new registers cut in by the ECO, are shifted and held to
+# the scan rules on its own final database.
+eco_final_database := $(FLOW_DIR)/results/ihp-sg13g2/shandur_vid/eco/6_final.odb
+run_eco_scan_shift := $(PYTHON) scripts/scan_shift.py $(eco_final_database) build/scan-eco
+run_eco_scan_rules := openroad -python -no_splash -exit scripts/check_floorplan.py $(eco_final_database) --only scan
 
 # $(call signoff_step,NAME,SCRIPT) runs $(run_NAME), once SCRIPT is found
 signoff_step = start=$$SECONDS; \
@@ -85,7 +90,7 @@ signoff_step = start=$$SECONDS; \
 	printf '%-16s %s after %d s\n' $(1) "$$verdict" $$((SECONDS - start))
 
 # After the flow, the base lane (sign-off, views, the project's own scripts) and the ECO lane
-# (revision, its sign-off and views, freeze check) run side by side.
+# (revision, its sign-off and views, freeze check, scan shift and scan rules) run side by side.
 .PHONY: signoff signoff-lanes signoff-base-lane signoff-eco-lane
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
@@ -112,3 +117,5 @@ signoff-eco-lane:
 	@$(call signoff_step,signoff_eco)
 	@$(call signoff_step,views_eco)
 	@$(call signoff_step,eco_freeze,scripts/eco_freeze.py)
+	@$(call signoff_step,eco_scan_shift,scripts/scan_shift.py)
+	@$(call signoff_step,eco_scan_rules,scripts/check_floorplan.py)

@@ -11,7 +11,10 @@ set_clock_uncertainty -setup 0.5 [get_clocks pclk]
 set_clock_uncertainty -hold 0.5 [get_clocks pclk]
 
 # SHIFT MODE
-set_case_analysis 1 [get_ports {scan_en test_mode}] ;# scan shift with the reset synchronizers bypassed
+# test_mode is static through a test: the tester raises it before the first shift and holds it
+# to the end, so it is held here, with the reset synchronizers bypassed. scan_en switches
+# between shift and capture while the clocks run, so it is left free and timed (SCAN ENABLE).
+set_case_analysis 1 [get_ports test_mode]
 
 # DERATES
 set_timing_derate -early -cell_delay -net_delay 0.95
@@ -40,10 +43,10 @@ set_output_delay {*}$apb_outside -max 10.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
 # CORE CHAINS
-set core_test [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_outside -max 10.0 $core_test
-set_input_delay {*}$core_outside -min 0.0 $core_test
+set_input_delay {*}$core_outside -max 10.0 $core_scan_in
+set_input_delay {*}$core_outside -min 0.0 $core_scan_in
 set_output_delay {*}$core_outside -max 10.0 $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
 
@@ -52,6 +55,21 @@ set_input_delay {*}$apb_outside -max 10.0 [get_ports {scan_in[8]}]
 set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb_outside -max 10.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[8]}]
+
+# SCAN ENABLE
+# scan_en reaches the scan enable of every scan flop and the test enable of every clock gate,
+# in both clocks' chains, and the tester changes it 10 ns after each clock's edge at the latest.
+# It therefore has that budget against each clock, the second by -add_delay.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_outside -max 10.0 $scan_enable
+set_input_delay {*}$core_outside -min 0.0 $scan_enable
+set_input_delay {*}$apb_outside -max 10.0 -add_delay $scan_enable
+set_input_delay {*}$apb_outside -min 0.0 -add_delay $scan_enable
+# Each clock's delay on scan_en is timed at the registers and clock gates of that clock. Seen
+# from the other clock the same tester change is a crossing, bounded by one shift period,
+# with no hold check as for every crossing below.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -through $scan_enable -to [get_clocks pclk]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks pclk] -through $scan_enable -to [get_clocks clk]
 
 # RESETS
 # With test_mode high both resets reach every register directly. The test program holds

@@ -412,6 +412,8 @@ def main():
     parser.add_argument("--tolerance", type=float, default=3.0, help="points allowed on either side of the target")
     parser.add_argument("--band", type=float, default=65.0, help="highest band density in percent")
     parser.add_argument("--listed", type=int, default=5, help="problems printed for each failed check")
+    parser.add_argument("--only", choices=["scan"],
+                        help="only the scan rules, for the ECO revision, whose floorplan is the base's")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -421,6 +423,10 @@ def main():
     dbu = block.getDbUnitsPerMicron()
     report = Report(args.listed)
 
+    if args.only == "scan":
+        check_scan(block, settings, report)
+        print(f"{report.failed} checks failed" if report.failed else "all scan checks pass")
+        sys.exit(1 if report.failed else 0)
     slots = macro_slots(block, report)
     if report.failed:
         sys.exit(1)

@@ -38,8 +38,9 @@ sdc = ["flow/shandur_vid.func.sdc"]
 name = "shift"
 sdc = ["flow/shandur_vid.shift.sdc"]
 
+# test_mode is held at 1 through a test and has no budget; scan_en has one against each clock.
 [[timing.port]]
-name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+name = ["scan_in*", "scan_out*", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
