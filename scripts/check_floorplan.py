@@ -414,6 +414,9 @@ def main():
     parser.add_argument("--listed", type=int, default=5, help="problems printed for each failed check")
     parser.add_argument("--only", choices=["scan"],
                         help="only the scan rules, for the ECO revision, whose floorplan is the base's")
+    parser.add_argument("--cut", metavar="REGISTER",
+                        help="disconnect this register's scan input in memory (the database is not written), "
+                             "which must fail")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -423,6 +426,12 @@ def main():
     dbu = block.getDbUnitsPerMicron()
     report = Report(args.listed)
 
+    if args.cut is not None:
+        register = block.findInst(args.cut)
+        if register is None or register.findITerm("SCD") is None or register.findITerm("SCD").getNet() is None:
+            sys.exit(f"{args.cut} is not a register with a connected scan input")
+        register.findITerm("SCD").disconnect()
+        print(f"the scan input of {args.cut} is disconnected in memory")
     if args.only == "scan":
         check_scan(block, settings, report)
         print(f"{report.failed} checks failed" if report.failed else "all scan checks pass")
