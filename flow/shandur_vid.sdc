@@ -1,5 +1,6 @@
 # The flow times functional mode with scan_en and test_mode free, so that the shift paths get
-# hold repair as well. Sign-off holds both by case analysis in each mode. ORFS reads a copy
+# hold repair as well. Sign-off holds both at 0 in func and test_mode alone at 1 in shift, where
+# scan_en is timed against each clock. ORFS reads a copy
 # of this file from its results, hence the path from the project's root.
 set ::scan_free 1
 source $::env(PROJECT_ROOT)/flow/shandur_vid.func.sdc
