@@ -186,9 +186,15 @@ the mean clock arrival over the slow and fast corners. The chip's tree must
 therefore deliver the neighbours' clock with the latency of the block's own
 tree, which the Liberty models carry as the clock tree path of each clock.
 
-In ``shift`` both clocks run at 40 ns with ``test_mode`` and ``scan_en`` held
-high. The scan ports, ``scan_en`` and ``test_mode`` have 10 ns each way against
-their chain's clock. ``det_*``, ``res_*`` and ``apb_*`` keep their ``func``
+In ``shift`` both clocks run at 40 ns with ``test_mode`` held high and
+``scan_en`` free, so that shift, capture and the switch between them are timed.
+The scan ports have 10 ns each way against their chain's clock. ``scan_en``
+reaches the scan flops and clock gates of both clocks and has an input delay of
+10 ns against each; its paths from one clock's delay to the other clock's
+registers are bounded by one shift period, with no hold check. ``test_mode`` is
+static: the test program sets it before the first shift and holds it to the end
+of the test, so it has no budget and is not timed. ``det_*``, ``res_*`` and
+``apb_*`` keep their ``func``
 budgets, so the neighbouring blocks need no mode of their own. With
 ``test_mode`` high both resets reach every register directly, so the test
 program must hold ``rst_n`` and ``presetn`` inactive (high) while the chains
@@ -236,8 +242,11 @@ Scan
 Every flop is a scan flop on one of nine chains, stitched after placement.
 Chains 0 to 7 run on ``clk`` and chain 8 on ``pclk``, so no chain mixes clocks
 and none needs a lockup latch. No chain ends on the first stage of a
-synchronizer. The lengths below are the FLW-0914 lines of the flow log of run
-t17, and they change with each placement.
+synchronizer. The ECO revision cuts each of its new registers into a chain
+just ahead of the nearest register of the base on the same clock, whose scan
+input and scan enable it takes. The lengths below are those that ``scripts/scan_shift.py`` traced
+and shifted on the final databases of both revisions in release 1.5, and they
+change with each placement.
 
 .. list-table::
    :header-rows: 1
@@ -245,45 +254,57 @@ t17, and they change with each placement.
    * - Chain
      - Clock
      - Ports, edge
-     - Registers
+     - Registers, base
+     - Registers, ECO revision
    * - 0
      - ``clk``
      - ``scan_in[0]``, ``scan_out[0]``, west
      - 443
+     - 443
    * - 1
      - ``clk``
      - ``scan_in[1]``, ``scan_out[1]``, west
-     - 443
+     - 444
+     - 444
    * - 2
      - ``clk``
      - ``scan_in[2]``, ``scan_out[2]``, west
-     - 444
+     - 443
+     - 443
    * - 3
      - ``clk``
      - ``scan_in[3]``, ``scan_out[3]``, west
-     - 443
+     - 444
+     - 447
    * - 4
      - ``clk``
      - ``scan_in[4]``, ``scan_out[4]``, west
+     - 443
      - 443
    * - 5
      - ``clk``
      - ``scan_in[5]``, ``scan_out[5]``, west
      - 444
+     - 444
    * - 6
      - ``clk``
      - ``scan_in[6]``, ``scan_out[6]``, west
      - 443
+     - 448
    * - 7
      - ``clk``
      - ``scan_in[7]``, ``scan_out[7]``, west
      - 444
+     - 454
    * - 8
      - ``pclk``
      - ``scan_in[8]``, ``scan_out[8]``, north
      - 71
+     - 71
 
-That is 3,618 registers in all. ``scan_en`` is also the test enable of every clock gate. It
+That is 3,619 registers in all in the base and 3,637 in the ECO revision. ``make
+signoff`` shifts the chains of both revisions and holds both to the scan rules;
+the ECO revision's chain 7 misses one of them (Open items). ``scan_en`` is also the test enable of every clock gate. It
 disables the SRAMs while it is high, and their BIST inputs are tied inactive, so
 the chip has no test access to the SRAMs through the block.
 
@@ -388,14 +409,16 @@ from an older floorplan.
 Open items
 ----------
 
-Both revisions are signed off in release 1.4's clean build
-(``runs/release-1.4.rst``). The base: SIGNOFF PASS, 29 checks, its databases the
-same as releases 1.2 and 1.3's; setup +0.049 ns and hold +0.026 ns at their
+Both revisions are signed off in release 1.5's clean build
+(``runs/release-1.5.rst``), with ``scan_en`` timed in ``shift``. The base:
+SIGNOFF PASS, 29 checks, its layout and figures those of releases 1.2 to 1.4;
+setup +0.049 ns and hold +0.026 ns at their worst corners, no slew, capacitance
+or fanout miss, register clock pins at most 101.2 ps. The ECO revision: SIGNOFF
+PASS, 30 checks, frozen among them; setup +0.045 ns and hold +0.020 ns at their
 worst corners, no slew, capacitance or fanout miss, register clock pins at most
-101.2 ps. The ECO revision: SIGNOFF PASS, 30 checks, frozen among them; setup
-+0.045 ns and hold +0.020 ns at their worst corners, no slew, capacitance or
-fanout miss, register clock pins at most 101.2 ps, 1.555% of the base's cells
-added or moved. The list of open misses comes from ``signoff/pending`` and the
+101.2 ps, 1.555% of the base's cells added or moved. ``scan_en`` meets its
+10 ns budget against each clock in both (hold +0.084 ns at its worst, at the
+fast corner). The list of open misses comes from ``signoff/pending`` and the
 README's table (Targets and results), which hold their current figures and
 causes.
 
@@ -411,6 +434,12 @@ causes.
    * - base
      - ``A_CLK`` against its port registers (R10, the project's own target)
      - 8 macros at the slow corner, 2 at the fast, worst 0.475 ns for 0.3
+   * - ECO
+     - scan rules (the project's own): no chain link turns back across a
+       stack
+     - chain 7 turns back at ``track_offset[3]`` and ``track_offset[5]``, new
+       registers in the column gap just below the north stack's top; the
+       chain shifts
 
 The ECO revision keeps the base's clock tree (sign-off's frozen check) and adds
 18 registers on its leaves. ``scripts/clock_report.py`` was run on the base
@@ -422,5 +451,7 @@ sign-off's port skew (0.174 ns for ``clk``, 0.217 ns for ``pclk``, slow) and
 clock pin slew pass. The ``scan_in[8]`` port now drives a buffer beside the
 port, so the chip's driver sees that buffer and a short wire.
 
-The views of both revisions come from release 1.4's clean build; the base's
-database is byte for byte release 1.2's and 1.3's.
+The views of both revisions come from release 1.5's clean build. The base's
+stage databases match the hashes on record from earlier releases (synthesis,
+tree, detailed route and route repair), and its sign-off figures are release
+1.4's.

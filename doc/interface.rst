@@ -166,9 +166,15 @@ Port timing
    * - ``apb_*``
      - ``func``
      - 10 ns each way against ``pclk``
-   * - ``scan_*``, ``test_mode``
+   * - ``scan_in``, ``scan_out``
      - ``shift``
      - 10 ns each way against the chain's clock
+   * - ``scan_en``
+     - ``shift``
+     - input delay 10 ns against each of ``clk`` and ``pclk``
+   * - ``test_mode``
+     - ``shift``
+     - none: set before the first shift and held to the end of the test
 
 Every port is driven by ``sg13g2_buf_2`` and loaded by 15 fF, but for the clock
 ports, which are driven by ``sg13g2_buf_8``. The latency from the capture of the

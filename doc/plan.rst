@@ -609,7 +609,9 @@ and chain 8 on ``pclk``, so no chain mixes domains and no lockup latch is
 needed. No chain ends on a synchronizer's first stage. A chain takes its flops
 zone by zone (south channel, band, north channel) and crosses each macro stack
 at most once, since a link across a stack is routed through a column gap. Scan
-shift runs at 25 MHz with ``scan_en`` and ``test_mode`` high.
+shift runs at 25 MHz with ``scan_en`` and ``test_mode`` high. ``test_mode`` stays
+high through the test, while ``scan_en`` falls for capture and rises again with
+both clocks running, so it is timed against each clock in shift mode.
 
 Floorplan
 ---------

@@ -303,6 +303,24 @@ figure not read.
      - -
      - 0
      - 646,944 cells, 1.555% changed
+   * - release 1.5 base (clean build, 7 threads; ``scan_en`` timed in ``shift``)
+     - cb4d996
+     - sign-off of the base: SIGNOFF PASS; ``scan_en`` hold +0.085 at the fast corner
+     - +0.049 (sign-off)
+     - 0
+     - +0.026
+     - 20
+     - 0
+     - 643,504 cells, 3,307,272 die
+   * - release 1.5 ECO (same build; chains shifted and held to the scan rules)
+     - cb4d996
+     - sign-off of the ECO: SIGNOFF PASS; scan shift passes, scan rules fail on chain 7
+     - +0.045 (sign-off)
+     - 0
+     - +0.020
+     - -
+     - 0
+     - 646,944 cells, 1.555% changed
 
 Records:
 
@@ -348,3 +366,5 @@ Records:
 - ``release-1.4.rst``: one clean build of both revisions on a new machine, a
   second build of both beside it, and both revisions signed off
 - ``layout-eco.png``: the ECO revision's GDS, drawn like ``layout.png``
+- ``release-1.5.rst``: one clean build of both revisions with ``scan_en`` timed
+  in ``shift`` and the ECO revision's chains shifted and held to the scan rules
