@@ -368,3 +368,5 @@ Records:
 - ``layout-eco.png``: the ECO revision's GDS, drawn like ``layout.png``
 - ``release-1.5.rst``: one clean build of both revisions with ``scan_en`` timed
   in ``shift`` and the ECO revision's chains shifted and held to the scan rules
+- ``e6-eco-chain-order.rst``: the ECO's new registers placed in their chains by
+  zone, order computed on release 1.5's databases

@@ -214,9 +214,10 @@ register of the base on its clock, by distance from its planned place and not
 by zone (``eco.tcl``, NEW REGISTERS), so all seven went in ahead of
 ``response_read_data[12]`` in turn, and the chain runs back and forth between
 x 859 and 1,163 um. The chain shifts; the rule is missed and is listed in
-``signoff/pending``. Not yet tried: the ECO choosing each new register's place
-in its chain after legalisation, in its own zone and in order along the chain,
-which needs the ECO lane again (about 2.5 hours with its sign-off).
+``signoff/pending``. Trial e6 (``runs/e6-eco-chain-order.rst``) computed the
+order that the ECO would choose after legalisation by cheapest insertion in
+zone order: no link turns back. It is not yet in ``eco.tcl``, which needs the
+ECO lane again (about 2.5 hours with its sign-off).
 
 The scan-only form of the rules was seen to fail on a bad input: with
 ``--cut 'u_control.u_regs.track_offset\[3\]$_DFFE_PN0P_'`` on the same
