@@ -4,8 +4,8 @@
 # whose two ends leave it in zone order (the zone is the number of macro tops below a
 # register, as in scripts/check_floorplan.py) and add the least wire (Manhattan, between the
 # registers' origins). Nothing is written: it prints, for the ECO's own order and for the new
-# one, the links that turn back and the wire the new registers add. The ECO (eco.tcl, NEW
-# REGISTERS) would do the same after legalisation.
+# one, the links that turn back and the wire the new registers add. It ran at commit 4e5024b
+# on release 1.5's databases; eco.tcl (SCAN CHAINS) now joins the new registers this way.
 #
 #   openroad -python -no_splash -exit flow/shandur_vid/trials/eco_chain_order.py BASE.odb ECO.odb
 import sys
