@@ -3,6 +3,7 @@ load_design 6_0_base.odb 6_0_base.sdc
 source $::env(VID_FLOW_DIR)/route.tcl
 source $::env(VID_FLOW_DIR)/eco_route.tcl
 source $::env(VID_FLOW_DIR)/repair.tcl
+source $::env(VID_FLOW_DIR)/eco_place.tcl
 # Route guides of the edited nets come from a global route of every net (see eco_route.tcl).
 set ::eco_route_among_all 1
 source $::env(ECO_PATCH)
@@ -164,7 +165,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+eco_legalise $locked
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -462,7 +463,7 @@ foreach inst [$block getInsts] {
     set ::created($name) 1
   }
 }
-detailed_placement
+eco_legalise $locked
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -524,7 +525,7 @@ foreach inst [$block getInsts] {
     set ::created($name) 1
   }
 }
-detailed_placement
+eco_legalise $locked
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
