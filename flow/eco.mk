@@ -47,11 +47,14 @@ eco-synth: eco-source
 # PATCHED DATABASE
 # eco.tcl patches, repairs and routes; eco_finish.tcl, in a session of its own, routes the
 # nets of the router's last violations again and checks the result. The base's last-violation
-# stage then runs on it in three passes, with the ECO's names and without clock leaf moves
+# stage then runs on it in passes (below), with the ECO's names and without clock leaf moves
 # (the tree is frozen), with buffers, not larger sizes, for registers over their
 # capacitance limit, and with a capacitance margin; eco_fill.tcl writes the freeze list,
 # fills and writes 6_1_fill.odb.
-eco_fix_passes := 1 2 3
+eco_fix_passes := 1 2 3 4 5
+# Pass 4 puts back in zone order the registers that the legaliser moved across a stack top
+# (eco_chains.tcl in place of last_fix.tcl), and pass 5 repairs its new scan links.
+eco_chain_pass := 4
 # A pin within 1% of its capacitance limit counts as a miss in the ECO's passes: release 1.3's
 # ECO left one at 300.03 fF for 300, which the resizer's violator list omits (last_fix.tcl).
 eco_cap_margin := 0.01
@@ -67,11 +70,21 @@ eco: eco-synth
 		RUN_LOG_NAME_STEM=6_0_eco ECO_PATCH=$(abspath $(eco_results))/eco_patch.tcl
 	$(call eco_orfs,eco,$(ECO_SOURCE)/signoff_design.json) run RUN_SCRIPT=$(CURDIR)/$(library)/eco_finish.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_finish
+	$(MAKE) --no-print-directory eco-passes ECO_FIRST_PASS=1
+
+# ECO_FIRST_PASS restarts the last-violation stage at that pass, from the database that the
+# pass before it wrote, and runs the passes after it, the freeze list, fill and GDS.
+ECO_FIRST_PASS ?= 1
+.PHONY: eco-passes
+eco-passes:
 	for pass in $(eco_fix_passes); do \
+		[ $$pass -lt $(ECO_FIRST_PASS) ] && continue; \
+		edit=last_fix; [ $$pass -eq $(eco_chain_pass) ] && edit=eco_chains; \
 		for step in last_fix last_fix_route last_fix_finish; do \
+			script=$$step; [ $$step = last_fix ] && script=$$edit; \
 			$(call eco_orfs,eco,$(ECO_SOURCE)/signoff_design.json) VID_FIX_PASS=$$pass VID_FIX_STEM=6_0_eco_last \
 				VID_FIX_INPUT=6_0_eco_done VID_FIX_CLOCK_LEAVES=0 VID_FIX_REGISTER_BUFFER=1 \
-				VID_FIX_CAP_MARGIN=$(eco_cap_margin) run RUN_SCRIPT=$(CURDIR)/$(library)/$$step.tcl \
+				VID_FIX_CAP_MARGIN=$(eco_cap_margin) run RUN_SCRIPT=$(CURDIR)/$(library)/$$script.tcl \
 				RUN_LOG_NAME_STEM=6_0_eco_last$${pass}$${step#last_fix} || exit 1; \
 		done; \
 	done

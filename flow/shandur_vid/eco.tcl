@@ -4,6 +4,7 @@ source $::env(VID_FLOW_DIR)/route.tcl
 source $::env(VID_FLOW_DIR)/eco_route.tcl
 source $::env(VID_FLOW_DIR)/repair.tcl
 source $::env(VID_FLOW_DIR)/eco_place.tcl
+source $::env(VID_FLOW_DIR)/eco_scan.tcl
 # Route guides of the edited nets come from a global route of every net (see eco_route.tcl).
 set ::eco_route_among_all 1
 source $::env(ECO_PATCH)
@@ -298,135 +299,12 @@ foreach entry $new_registers {
 
 # SCAN CHAINS
 # Each new register joins a chain of its own clock at the link that keeps the chain in zone
-# order and adds the least wire. A register's zone is the number of macro tops below its
-# origin, as in the scan rules of scripts/check_floorplan.py, and a chain's zones never fall;
-# a link (a, b) keeps that for register r where zone(a) <= zone(r) <= zone(b). The wire is
-# the Manhattan distance between origins, at the legalised places. The register takes the
-# scan input and scan enable nets of b (behind any hold buffers on the link), and b's scan
-# input moves to the register's output. In release 1.5's ECO each new register went in just
-# ahead of its nearest peer, chosen from its planned place, and chain 7 turned back across
-# the north stack at two of them (runs/e6-eco-chain-order.rst).
-set macro_tops {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend macro_tops [[$inst getBBox] yMax] }
-}
-set macro_tops [lsort -unique -integer $macro_tops]
-proc zone_of {inst} {
-  set y [lindex [$inst getLocation] 1]
-  set zone 0
-  foreach top $::macro_tops {
-    if {$y >= $top} { incr zone }
-  }
-  return $zone
-}
-proc scan_distance {a b} {
-  lassign [$a getLocation] xa ya
-  lassign [$b getLocation] xb yb
-  return [expr {abs($xa - $xb) + abs($ya - $yb)}]
-}
-# Buffers and delay cells pass a chain on (the hold repair puts them on its links).
-proc passes_scan {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
-}
-proc output_net_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
-  }
-  return NULL
-}
-# the registers whose scan input is on a net, through buffers and delay cells
-proc scan_loads_of {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      lappend found $inst
-    } elseif {[passes_scan $inst] && [output_net_of $inst] ne "NULL"} {
-      set found [concat $found [scan_loads_of [output_net_of $inst]]]
-    }
-  }
-  return $found
-}
-# the port at the root of a clock pin's tree, through buffers and clock gates
-proc clock_root_of {iterm} {
-  for {set i 0} {$i < 64} {incr i} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return "" }
-    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
-    set driver NULL
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} { set driver [$other getInst] }
-    }
-    if {$driver eq "NULL"} { return "" }
-    set pin [expr {[string match *gcp* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    set iterm [$driver findITerm $pin]
-    if {$iterm eq "NULL"} { return "" }
-  }
-  return ""
-}
-set chain_count 0
-while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} { incr chain_count }
-if {$chain_count == 0} {
-  utl::error FLW 915 "The database has no scan_in port."
-}
-for {set index 0} {$index < $chain_count} {incr index} {
-  set chain {}
-  set loads [scan_loads_of [[$block findBTerm "scan_in\[$index\]"] getNet]]
-  while {[llength $loads] == 1} {
-    set register [lindex $loads 0]
-    lappend chain $register
-    set output [[$register findITerm Q] getNet]
-    set loads {}
-    if {$output ne "NULL"} { set loads [scan_loads_of $output] }
-  }
-  if {[llength $loads] > 1} {
-    utl::error FLW 916 "Chain $index forks after [llength $chain] registers."
-  }
-  set chain_of($index) $chain
-  set chain_clock($index) [clock_root_of [[lindex $chain 0] findITerm CLK]]
-}
+# order and adds the least wire (eco_scan.tcl), at its legalised place. In release 1.5's ECO
+# each new register went in just ahead of its nearest peer, chosen from its planned place,
+# and chain 7 turned back across the north stack at two of them (runs/e6-eco-chain-order.rst).
+scan_read_chains
 foreach entry $new_registers {
-  set register [$block findInst [lindex $entry 0]]
-  set clock [clock_root_of [$register findITerm CLK]]
-  set zone [zone_of $register]
-  set best {}
-  set in_order 1
-  foreach pass {ordered any} {
-    for {set index 0} {$index < $chain_count} {incr index} {
-      if {$chain_clock($index) ne $clock} continue
-      set chain $chain_of($index)
-      for {set position 1} {$position < [llength $chain]} {incr position} {
-        set a [lindex $chain [expr {$position - 1}]]
-        set b [lindex $chain $position]
-        if {$pass eq "ordered" && !([zone_of $a] <= $zone && $zone <= [zone_of $b])} continue
-        set cost [expr {[scan_distance $a $register] + [scan_distance $register $b] - [scan_distance $a $b]}]
-        if {$best eq {} || $cost < [lindex $best 0]} {
-          set best [list $cost $index $position]
-        }
-      }
-    }
-    if {$best ne {}} break
-    set in_order 0
-  }
-  if {$best eq {}} {
-    utl::error FLW 917 "No chain of clock $clock has a link for [$register getName]."
-  }
-  lassign $best cost index position
-  set successor [lindex $chain_of($index) $position]
-  set predecessor [lindex $chain_of($index) [expr {$position - 1}]]
-  if {!$in_order} {
-    utl::warn FLW 918 "[$register getName] in zone $zone finds no link of its clock in zone order."
-  }
-  set scan_input [$successor findITerm SCD]
-  [$register findITerm SCD] connect [$scan_input getNet]
-  [$register findITerm SCE] connect [[$successor findITerm SCE] getNet]
-  $scan_input disconnect
-  $scan_input connect [[$register findITerm Q] getNet]
-  set chain_of($index) [linsert $chain_of($index) $position $register]
-  utl::info FLW 974 [format "%s joins chain %d between %s and %s, adding %.1f um of chain." \
-    [$register getName] $index [$predecessor getName] [$successor getName] [ord::dbu_to_microns $cost]]
+  scan_insert [$block findInst [lindex $entry 0]]
 }
 
 # REPAIR

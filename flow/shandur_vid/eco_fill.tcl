@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 # FROZEN LIST
 # The cells that eco.tcl swept and the registers that it added (6_0_eco_listed.txt), and
 # every base cell whose place differs from its place in the base (6_0_eco_start_places.txt):
-# cells that the repairs resized and the legaliser then moved.
+# cells that the repairs resized and the legaliser then moved, and base cells that a later
+# step removed (a hold buffer on a scan link that eco_chains.tcl took apart).
 proc read_lines {path} {
   if {![file exists $path]} {
     utl::error FLW 983 "$path is missing: eco.tcl writes it."
@@ -26,6 +27,7 @@ foreach line [read_lines $::env(RESULTS_DIR)/6_0_eco_start_places.txt] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     incr gone
+    lappend moved $name
     continue
   }
   if {[$inst getLocation] ne [list $x $y]} {
@@ -42,7 +44,7 @@ foreach name [lsort -unique [concat $listed $moved]] {
 puts $channel "\]"
 puts $channel {reason = "the sweep removes the gates whose loads moved to the patch, the new registers join existing clock leaves, and base cells that the repairs resized move to fit"}
 close $channel
-utl::info FLW 984 "Freeze list: [llength $listed] swept cells and new registers, [llength $moved] base cells moved ($gone base cells no longer in the revision)."
+utl::info FLW 984 "Freeze list: [llength $listed] swept cells and new registers, [llength $moved] base cells moved or removed ($gone base cells no longer in the revision)."
 
 # FILL
 filler_placement $::env(FILL_CELLS)

@@ -17,6 +17,19 @@ set summary [open $::env(REPORTS_DIR)/${stem}.rpt a]
 set channel [open $::env(RESULTS_DIR)/${stem}_nets.txt]
 set names [split [string trim [read $channel]] \n]
 close $channel
+# A net that the edit left without a wire is routed too, though its pins did not change. In
+# the ECO's third pass, the setup repair tried sizes on three nets' cells and kept none, so
+# that last_fix.tcl listed no net, yet those three nets (_28209_, _28214_ and
+# u_ingress.position[10]) came out without wires, and last_fix_finish.tcl stopped on open
+# nets (FLW-0943).
+set listed {}
+foreach name $names { dict set listed $name 1 }
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $listed [$net getName]]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  utl::info FLW 909 "[$net getName] has lost its wire and is routed again."
+  lappend names [$net getName]
+}
 eco_route_snapshot
 foreach name $names {
   if {![info exists ::eco_route_pins($name)]} {
