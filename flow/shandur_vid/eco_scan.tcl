@@ -69,6 +69,63 @@ proc clock_root_of {iterm} {
   return ""
 }
 
+# A new register's scan enable: the net of its successor's, where that net has room under the
+# library's fanout limit and reaches enables of the register's clock alone, or else the
+# nearest such net of the scan_en tree. A register that was on a chain keeps its own. In run
+# e7, pass 4 gave two registers their successors' net, which then drove 9 pins, and sign-off
+# failed on its fanout; and the last-violation passes sized up fanout6816, a buffer whose net
+# also reaches pclk enables, after new registers had joined the tree below it, so that scan_en
+# met hold at three pclk enables by -0.034 ns.
+set ::scan_fanout_limit 8
+proc scan_enable_fits {net clock} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    set inst [$iterm getInst]
+    if {[passes_scan $inst]} {
+      set below [output_net_of $inst]
+      if {$below ne "NULL" && ![scan_enable_fits $below $clock]} { return 0 }
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [clock_root_of $clock_pin] ne $clock} { return 0 }
+  }
+  return [expr {$loads < $::scan_fanout_limit}]
+}
+proc scan_enable_net {register successor clock} {
+  set own [[$successor findITerm SCE] getNet]
+  if {[scan_enable_fits $own $clock]} { return $own }
+  set block [ord::get_db_block]
+  set pending [list [[$block findBTerm scan_en] getNet]]
+  set best NULL
+  set best_distance 0
+  lassign [$register getLocation] x y
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      if {[$iterm isInputSignal] && [passes_scan [$iterm getInst]] && [output_net_of [$iterm getInst]] ne "NULL"} {
+        lappend pending [output_net_of [$iterm getInst]]
+      }
+    }
+    if {$driver eq "NULL" || ![scan_enable_fits $net $clock]} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::warn FLW 937 "No net of the scan_en tree has room for [$register getName]; it takes its successor's."
+    return $own
+  }
+  return $best
+}
+
 proc scan_read_chains {} {
   set block [ord::get_db_block]
   set tops {}
@@ -132,7 +189,9 @@ proc scan_insert {register} {
   }
   set scan_input [$successor findITerm SCD]
   [$register findITerm SCD] connect [$scan_input getNet]
-  [$register findITerm SCE] connect [[$successor findITerm SCE] getNet]
+  if {[[$register findITerm SCE] getNet] eq "NULL"} {
+    [$register findITerm SCE] connect [scan_enable_net $register $successor $clock]
+  }
   $scan_input disconnect
   $scan_input connect [[$register findITerm Q] getNet]
   set ::chain_of($index) [linsert $::chain_of($index) $position $register]
