@@ -439,7 +439,8 @@ causes.
        stack
      - chain 7 turns back at ``track_offset[3]`` and ``track_offset[5]``, new
        registers in the column gap just below the north stack's top; the
-       chain shifts
+       chain shifts. The ECO flow now keeps the new registers in zone order,
+       which no release has yet built
 
 The ECO revision keeps the base's clock tree (sign-off's frozen check) and adds
 18 registers on its leaves. ``scripts/clock_report.py`` was run on the base

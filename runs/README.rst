@@ -321,6 +321,25 @@ figure not read.
      - -
      - 0
      - 646,944 cells, 1.555% changed
+   * - e7 base (clean clone, 7 threads)
+     - 01166f7
+     - sign-off of the base: SIGNOFF PASS, ``6_final.odb`` equal to release 1.5's
+     - +0.049 (sign-off)
+     - 0
+     - +0.026
+     - 20
+     - 0
+     - 643,504 cells, 3,307,272 die
+   * - e7 ECO (development build on release 1.5's base, restarted at passes 3
+       and 4; new registers in zone order)
+     - 01166f7, a7f7ad4 (passes 3 to 5), 1d9befa (passes 4 and 5 again)
+     - sign-off of the ECO: SIGNOFF FAIL, 29 passed; hold in ``shift`` -0.032 at three ``pclk`` scan enables, and ``record``; scan rules and scan shift pass
+     - +0.027 (sign-off)
+     - 0
+     - -0.032
+     - -
+     - 0
+     - cell area 6.4706e5 um2, 1.598% changed
 
 Records:
 
@@ -370,3 +389,5 @@ Records:
   in ``shift`` and the ECO revision's chains shifted and held to the scan rules
 - ``e6-eco-chain-order.rst``: the ECO's new registers placed in their chains by
   zone, order computed on release 1.5's databases
+- ``e7-eco-zone-chains.rst``: the ECO's new registers in zone order to the end
+  of the ECO, and a clean build of the base
