@@ -242,11 +242,13 @@ Scan
 Every flop is a scan flop on one of nine chains, stitched after placement.
 Chains 0 to 7 run on ``clk`` and chain 8 on ``pclk``, so no chain mixes clocks
 and none needs a lockup latch. No chain ends on the first stage of a
-synchronizer. The ECO revision cuts each of its new registers into a chain
-just ahead of the nearest register of the base on the same clock, whose scan
-input and scan enable it takes. The lengths below are those that ``scripts/scan_shift.py`` traced
-and shifted on the final databases of both revisions in release 1.5, and they
-change with each placement.
+synchronizer. The ECO revision puts each of its new registers into a chain of
+its own clock at its placed location, at the link that keeps the chain's zone
+order (no link turns back across a macro stack) and adds the least wire; its
+scan enable goes on a net of the ``scan_en`` tree that reaches enables of the
+same clock alone. The lengths below are those that ``scripts/scan_shift.py``
+traced and shifted on the final databases of both revisions in release 1.6,
+and they change with each placement.
 
 .. list-table::
    :header-rows: 1
@@ -270,12 +272,12 @@ change with each placement.
      - ``clk``
      - ``scan_in[2]``, ``scan_out[2]``, west
      - 443
-     - 443
+     - 444
    * - 3
      - ``clk``
      - ``scan_in[3]``, ``scan_out[3]``, west
      - 444
-     - 447
+     - 446
    * - 4
      - ``clk``
      - ``scan_in[4]``, ``scan_out[4]``, west
@@ -290,12 +292,12 @@ change with each placement.
      - ``clk``
      - ``scan_in[6]``, ``scan_out[6]``, west
      - 443
-     - 448
+     - 445
    * - 7
      - ``clk``
      - ``scan_in[7]``, ``scan_out[7]``, west
      - 444
-     - 454
+     - 457
    * - 8
      - ``pclk``
      - ``scan_in[8]``, ``scan_out[8]``, north
@@ -303,8 +305,8 @@ change with each placement.
      - 71
 
 That is 3,619 registers in all in the base and 3,637 in the ECO revision. ``make
-signoff`` shifts the chains of both revisions and holds both to the scan rules;
-the ECO revision's chain 7 misses one of them (Open items). ``scan_en`` is also the test enable of every clock gate. It
+signoff`` shifts the chains of both revisions and holds both to the scan rules,
+which both pass. ``scan_en`` is also the test enable of every clock gate. It
 disables the SRAMs while it is high, and their BIST inputs are tied inactive, so
 the chip has no test access to the SRAMs through the block.
 
@@ -409,16 +411,16 @@ from an older floorplan.
 Open items
 ----------
 
-Both revisions are signed off in release 1.5's clean build
-(``runs/release-1.5.rst``), with ``scan_en`` timed in ``shift``. The base:
-SIGNOFF PASS, 29 checks, its layout and figures those of releases 1.2 to 1.4;
-setup +0.049 ns and hold +0.026 ns at their worst corners, no slew, capacitance
-or fanout miss, register clock pins at most 101.2 ps. The ECO revision: SIGNOFF
-PASS, 30 checks, frozen among them; setup +0.045 ns and hold +0.020 ns at their
-worst corners, no slew, capacitance or fanout miss, register clock pins at most
-101.2 ps, 1.555% of the base's cells added or moved. ``scan_en`` meets its
-10 ns budget against each clock in both (hold +0.084 ns at its worst, at the
-fast corner). The list of open misses comes from ``signoff/pending`` and the
+Both revisions are signed off in release 1.6's clean build
+(``runs/release-1.6.rst``), with ``scan_en`` timed in ``shift`` and the chains
+of both revisions shifted and held to the scan rules. The base: SIGNOFF PASS,
+29 checks; setup +0.045 ns and hold +0.025 ns at their worst corners, no slew,
+capacitance or fanout miss, register clock pins at most 101.2 ps. The ECO
+revision: SIGNOFF PASS, 30 checks, frozen among them; setup +0.009 ns and
+hold +0.022 ns at their worst corners, no slew, capacitance or fanout miss,
+register clock pins at most 108.4 ps, 1.542% of the base's cells added
+or moved. ``scan_en`` meets its 10 ns budget against each clock in both (hold
++0.085 ns at its worst, at the fast corner). The list of open misses comes from ``signoff/pending`` and the
 README's table (Targets and results), which hold their current figures and
 causes.
 
@@ -434,17 +436,10 @@ causes.
    * - base
      - ``A_CLK`` against its port registers (R10, the project's own target)
      - 8 macros at the slow corner, 2 at the fast, worst 0.475 ns for 0.3
-   * - ECO
-     - scan rules (the project's own): no chain link turns back across a
-       stack
-     - chain 7 turns back at ``track_offset[3]`` and ``track_offset[5]``, new
-       registers in the column gap just below the north stack's top; the
-       chain shifts. The ECO flow now keeps the new registers in zone order,
-       which no release has yet built
 
 The ECO revision keeps the base's clock tree (sign-off's frozen check) and adds
 18 registers on its leaves. ``scripts/clock_report.py`` was run on the base
-only; sign-off's own clock skew figure for the ECO revision is 1.119 ns at the
+only; sign-off's own clock skew figure for the ECO revision is 1.118 ns at the
 slow corner, against 1.120 ns for the base.
 
 The clock figures are the project's targets for the tree, not sign-off's:
@@ -452,7 +447,8 @@ sign-off's port skew (0.174 ns for ``clk``, 0.217 ns for ``pclk``, slow) and
 clock pin slew pass. The ``scan_in[8]`` port now drives a buffer beside the
 port, so the chip's driver sees that buffer and a short wire.
 
-The views of both revisions come from release 1.5's clean build. The base's
+The views of both revisions come from release 1.6's clean build. The base's
 stage databases match the hashes on record from earlier releases (synthesis,
-tree, detailed route and route repair), and its sign-off figures are release
-1.4's.
+tree, detailed route and route repair) up to the second last-violation pass,
+whose routing now takes 8 more nets; its sign-off figures differ from release
+1.5's by a few ps.

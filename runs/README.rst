@@ -340,6 +340,33 @@ figure not read.
      - -
      - 0
      - cell area 6.4706e5 um2, 1.598% changed
+   * - e8 ECO (development build on release 1.5's base, one ``make eco``)
+     - cf15281
+     - sign-off of the ECO: SIGNOFF PASS, 31 passed (record among them); scan rules, scan shift and freeze pass
+     - +0.015 (sign-off)
+     - 0
+     - +0.014
+     - -
+     - 0
+     - 647,120 cells, 1.562% changed
+   * - release 1.6 base (clean build, 7 threads)
+     - cf15281
+     - sign-off of the base: SIGNOFF PASS; 8 more nets routed in the second last-violation pass
+     - +0.045 (sign-off)
+     - 0
+     - +0.025
+     - 20
+     - 0
+     - 643,504 cells, 3,307,272 die
+   * - release 1.6 ECO (same build; new registers in zone order)
+     - cf15281
+     - sign-off of the ECO: SIGNOFF PASS; scan rules, scan shift and freeze pass
+     - +0.009 (sign-off)
+     - 0
+     - +0.022
+     - -
+     - 0
+     - 647,001 cells, 1.542% changed
 
 Records:
 
@@ -391,3 +418,5 @@ Records:
   zone, order computed on release 1.5's databases
 - ``e7-eco-zone-chains.rst``: the ECO's new registers in zone order to the end
   of the ECO, and a clean build of the base
+- ``release-1.6.rst``: one clean build of both revisions with the ECO's new
+  registers in zone order, and run e8, a development build of the same ECO
