@@ -16,7 +16,9 @@ e7, ``runs/e7-eco-zone-chains.rst``, commits ebece6f to 1d9befa):
   no site, and ``last_fix_route.tcl`` also routes a net that an edit left
   without a wire.
 
-The sign-off's configuration and constraints are release 1.5's.
+The sign-off's configuration and constraints are release 1.5's. After the
+build, one comment in ``flow/shandur_vid/eco.tcl`` (SCAN CHAINS) lost its
+account of release 1.5's insertion; the change is to a comment alone.
 
 Build
 -----

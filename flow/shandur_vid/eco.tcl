@@ -299,9 +299,7 @@ foreach entry $new_registers {
 
 # SCAN CHAINS
 # Each new register joins a chain of its own clock at the link that keeps the chain in zone
-# order and adds the least wire (eco_scan.tcl), at its legalised place. In release 1.5's ECO
-# each new register went in just ahead of its nearest peer, chosen from its planned place,
-# and chain 7 turned back across the north stack at two of them (runs/e6-eco-chain-order.rst).
+# order and adds the least wire (eco_scan.tcl), at its legalised place.
 scan_read_chains
 foreach entry $new_registers {
   scan_insert [$block findInst [lindex $entry 0]]
