@@ -411,18 +411,20 @@ from an older floorplan.
 Open items
 ----------
 
-Both revisions are signed off in release 1.6's clean build
-(``runs/release-1.6.rst``), with ``scan_en`` timed in ``shift`` and the chains
-of both revisions shifted and held to the scan rules. The base: SIGNOFF PASS,
-29 checks; setup +0.045 ns and hold +0.025 ns at their worst corners, no slew,
+Release 1.6 is not signed off. Both revisions end SIGNOFF PASS in the
+sign-off command, and the project's clock targets are missed
+(``scripts/clock_report.py``, in the table below). Release 1.6's clean build
+(``runs/release-1.6.rst``) times ``scan_en`` in ``shift`` and shifts the chains
+of both revisions and holds them to the scan rules. The base: 29 checks
+pass; setup +0.045 ns and hold +0.025 ns at their worst corners, no slew,
 capacitance or fanout miss, register clock pins at most 101.2 ps. The ECO
-revision: SIGNOFF PASS, 30 checks, frozen among them; setup +0.009 ns and
+revision: 30 checks pass, frozen among them; setup +0.009 ns and
 hold +0.022 ns at their worst corners, no slew, capacitance or fanout miss,
 register clock pins at most 108.4 ps, 1.542% of the base's cells added
 or moved. ``scan_en`` meets its 10 ns budget against each clock in both (hold
-+0.085 ns at its worst, at the fast corner). The list of open misses comes from ``signoff/pending`` and the
-README's table (Targets and results), which hold their current figures and
-causes.
++0.085 ns at its worst, at the fast corner). The list of open misses comes
+from ``signoff/pending`` and the README's table (Targets and results), which
+hold their current figures and causes.
 
 .. list-table::
    :header-rows: 1

@@ -19,7 +19,7 @@ view_session = VIEW_ODB=$(abspath $(view_database)) VIEW_OUT=$(abspath $(HANDOFF
 	OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) run RUN_SCRIPT=$(CURDIR)/$(library)/views.tcl
 
 # The sign-off times the slow and fast corners on the flow's RC rules with capacitance 12% above
-# and below nominal. The SPEF views follow it, so that the models agree with the signed-off timing.
+# and below nominal. The SPEF views follow it, so that the models agree with the sign-off's timing.
 rc_scale_slow := 1.12
 rc_scale_typ := 1.0
 rc_scale_fast := 0.88

@@ -404,13 +404,13 @@ Records:
 - ``clock_leaves.png``: the clock nets of release 1.1 over the floorplan
 - ``t23-t25-last-violations.rst``: leaf buffers at the tree, repair on extracted
   wires alone, and the last-violation stage on the routed base
-- ``release-1.2.rst``: the base signed off, and the ECO revision on it
+- ``release-1.2.rst``: the base at SIGNOFF PASS, and the ECO revision on it
 - ``release-1.3.rst``: one clean build of both revisions, the base's repeat,
   and the ECO revision in its new form
 - ``c9-gate-nets.rst``: clock gates hung on earlier tree nets, and each clock
   wire's delay on the estimate and on extracted wires
 - ``release-1.4.rst``: one clean build of both revisions on a new machine, a
-  second build of both beside it, and both revisions signed off
+  second build of both beside it, and both revisions at SIGNOFF PASS
 - ``layout-eco.png``: the ECO revision's GDS, drawn like ``layout.png``
 - ``release-1.5.rst``: one clean build of both revisions with ``scan_en`` timed
   in ``shift`` and the ECO revision's chains shifted and held to the scan rules

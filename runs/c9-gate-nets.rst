@@ -1,5 +1,5 @@
 Run c9: clock gates on earlier tree nets, and where the routed skew comes from
-=============================================================================
+==============================================================================
 
 Release 1.3's base misses the project's own clock targets on its extracted
 wires (``clk`` skew 1.120 ns slow for 0.40, R10 on 8 macros, worst 0.475 ns),
@@ -72,7 +72,7 @@ platform's rules, both at the slow corner, on the detailed-routed base
     clknet_6_8_0_clk_regs | 0.147 0.242 +0.095 | 2.373 2.161 | clkbuf_leaf_248_clk_regs
     clknet_6_23_0_clk_regs | 0.124 0.213 +0.088 | 2.383 2.189 | clkbuf_leaf_112_clk_regs
 
-On the signed-off database of release 1.4 (``6_final.odb``, after route repair
+On release 1.4's base database at SIGNOFF PASS (``6_final.odb``, after route repair
 and the last-violation stage) with the hand-off's slow SPEF, whose capacitance
 is 1.12 times nominal, the same nets lead: ``delaynet_30_clk`` adds 0.370 ns
 and the trunks ``clknet_6_*_clk_regs`` 0.12 to 0.16 ns.

@@ -1,5 +1,5 @@
-Release 1.2: the base signed off, the ECO revision rebuilt
-==========================================================
+Release 1.2: the base at SIGNOFF PASS, the ECO revision rebuilt
+================================================================
 
 Release 1.2 is release 1.1's base with a last-violation stage after the route
 repair (``runs/t23-t25-last-violations.rst``), and its ECO revision, whose last
@@ -103,7 +103,7 @@ read on a fresh extraction of each pass's result)::
     pass 1 routed  slow max  0.046 | fast min -0.099 | setup endpoints 0 | hold endpoints 18 | slew 0 | cap 0
     pass 2 routed  slow max  0.045 | fast min  0.031 | setup endpoints 0 | hold endpoints 0 | slew 0 | cap 0
 
-The base was then signed off once more with the release bars
+The sign-off then ran on the base once more with the release bars
 (``signoff run signoff/shandur_vid.toml -j 7 --out build/signoff-release
 --release``, at commit 9e59e35 with the figures of ``runs/signoff.csv`` as
 committed in 415756e), where nothing may be open and the record check compares

@@ -93,7 +93,7 @@ Own scripts: ``scan_shift.py`` SCAN PASS (9 chains, 3,619 registers);
 ``reset_x.sh`` RESET-X PASS; ``check_floorplan.py`` passes; ``clock_report.py``
 fails as in release 1.2 (``clk`` skew 1.120 ns slow and 0.625 ns fast for 0.40,
 R10 on 8 macros slow and 2 fast, worst 0.475 ns, 36 clock nets across a stack).
-An own timing session on the signed-off base traced the latest ring output
+An own timing session on the base (SIGNOFF PASS) traced the latest ring output
 gates: those of u_ring_b0_g2, b0_g3, b1_g2 and b1_g3 hang on one leaf,
 ``clkbuf_leaf_7_clk`` at (869.8, 234.4) um, fed by ``delaybuf_30_clk`` at
 (724.8, 570.8) um over a net that also reaches (508.3, 653.9) um. The leaf's
@@ -137,7 +137,7 @@ setup time, and a third pass found nothing to size. That lane was stopped in
 its report and the stage rerun from ``6_0_eco_done.odb`` with registers
 buffered instead (commit e35a5a4).
 
-``shandur_vid-eco`` was signed off with the lane's command (``signoff run
+``shandur_vid-eco`` went through sign-off with the lane's command (``signoff run
 signoff/shandur_vid-eco.toml -j 7 --out build/signoff-eco --record``) at
 commit 1ef3a5f, whose pending list had no ECO row::
 
